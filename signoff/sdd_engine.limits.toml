@@ -1,0 +1,26 @@
+# Decode engine partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 140000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 9.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.740
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]

@@ -137,10 +137,12 @@ For pattern ``t`` with mask ``P``:
   ``m_t = 255``
 
 Step 6, decision. ``best`` is the pattern of least metric, the lowest ``t`` on
-a tie. If ``m_best = 255`` the pass fails: the decision is ``h`` itself, the
-statistics show a parity failure, and every extrinsic is 0. Otherwise the
-decision is ``c = h XOR F_best`` and the corrected count is ``|F_best|``
-(0 to 6).
+a tie. Patterns 0 and 1 differ in parity and a pattern of odd parity is
+always valid, so with two or more patterns ``best`` is valid and ``m_best``
+is at most 186. The decision is ``c = h XOR F_best`` and the corrected count
+is ``|F_best|`` (0 to 6). The parity-failure flag is set when the hard word
+itself shows a double error, ``par = 0`` and ``s != 0``, which the code's
+own check detects but cannot correct.
 
 Step 7, extrinsic update (passes 1 and 2). For each position ``i``, the
 competing metric ``mc[i]`` is the least ``m_t`` over valid patterns whose
@@ -151,7 +153,7 @@ else ``ext_default``. The extrinsic is ``+a[i]`` if ``c[i] = 0`` and
 ``-a[i]`` if ``c[i] = 1``.
 
 Pass 3 writes no extrinsics. It emits the 120-bit payload and the 4-bit
-statistics ``{parity_fail, corrected[2:0]}``.
+statistics ``{parity_fail, corrected[2:0]}`` of pass 3.
 
 Default configuration
 ~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,9 @@ Lizardite-SDD interface
 
 ``sdd_top`` has two clocks. ``clk`` (0.740 ns) runs the data path and the
 engines. ``reg_clk`` (4.0 ns, asynchronous to ``clk``) runs the register
-port and the register file. Every flop has a synchronous reset or none.
+port and the register file. Every flop has a synchronous reset or none. All
+edges below are rising edges, and "sampled at edge E" means the value that
+the flops capture at E. Edge numbers count in the clock named.
 
 Ports
 -----
@@ -25,65 +27,102 @@ rp_we        1     in    north   1 for a write
 rp_addr      16    in    north   byte address, bits 1:0 ignored
 rp_wdata     32    in    north   write data
 rp_ack       1     out   north   request done (one ``reg_clk`` cycle)
-rp_rdata     32    out   north   read data, valid while ``rp_ack`` is high
-scan_en      1     in    south   scan shift enable
-test_mode    1     in    south   test mode (reset synchronizers bypassed)
+rp_rdata     32    out   north   read data while ``rp_ack`` is 1, otherwise 0
+scan_en      1     in    south   scan shift enable, 0 in functional mode
+test_mode    1     in    south   test mode (reset synchronizers bypassed), 0 in
+                                 functional mode
 scan_in      37    in    south   scan chain inputs
 scan_out     37    out   south   scan chain outputs
 ============ ===== ===== ======= ==================================================
 
 Scan chains ``8e`` to ``8e+7`` belong to ``u_engine<e>`` (e = 0..3). Chains 32
 to 35 are the top level's ``clk`` chains and chain 36 its ``reg_clk`` chain.
-In the RTL the scan outputs are driven low; the chains are stitched in the
-layout.
+In the RTL the top level's scan outputs are driven low, and the chains are
+stitched in the layout. ``pay_data`` is undefined while ``pay_valid`` is 0.
 
 Sample input
 ------------
 
 A beat is accepted at each ``clk`` edge at which ``smp_valid`` is 1 and the
-main domain is out of reset. Every pair of accepted beats carries three
-codewords: the first lies in symbols 0 to 63 of the first beat, the second
-in symbols 64 to 95 of the first beat and 0 to 31 of the second, and the
-third in symbols 32 to 95 of the second. The first beat accepted after the
-main reset ends is the first beat of a pair. Codewords get sequence numbers
-0, 1, 2, ... (9 bits, wrapping) in the order in which they are accepted; a
-codeword dropped at the input gets no number.
+main domain is out of reset. There is no back pressure. Every pair of
+accepted beats carries three codewords: the first lies in symbols 0 to 63
+of the first beat, the second in symbols 64 to 95 of the first beat and 0 to
+31 of the second, and the third in symbols 32 to 95 of the second. The first
+beat accepted after the main reset ends is the first beat of a pair.
+Codewords get sequence numbers 0, 1, 2, ... in the order in which they are
+framed. A dropped codeword gets no number, so the numbers on the output
+have no gaps.
 
-Admissible input pattern: at most 8 valid beats in any 9 consecutive cycles
-and at most 876 in any 1,000. The lane delivers 7 valid beats in 8 cycles,
-with one more every few thousand cycles. Under the admissible pattern every
-codeword is decoded and delivered in order, and the latency bound holds.
+The admissible input pattern is at most 8 valid beats in any 9 consecutive
+cycles and at most 876 in any 1,000. The lane delivers 7 valid beats in 8
+cycles, with an eighth about once in 3,450 cycles. At the admissible
+pattern every codeword is decoded and delivered in order, none is staged or
+dropped, and the latency bound holds.
+
+A burst beyond the pattern is absorbed when the input then pauses: a burst
+of ``K`` back-to-back beats (``K`` at most 288) after the lane's pattern,
+followed by at least ``5K/6`` idle cycles, loses nothing. Its codewords may
+take longer than the latency bound, and the block is back to the bound
+within the recovery times of the specification (section "Input pattern and
+burst allowance"). Beyond that allowance, a codeword is dropped when staging
+(128 codewords) is full and the FIFO is full, or when its number would be
+448 or more ahead of the next payload due on the output. Dropped codewords
+count in ``DROP_COUNT``, and every codeword that is not dropped is still
+delivered in order.
 
 Payload output
 --------------
 
-``pay_valid`` is high for one cycle for each pair of payloads ``2m`` and
+``pay_valid`` is 1 for one cycle for each pair of payloads ``2m`` and
 ``2m+1``, in sequence order. Payload bit ``k`` is the decision at the
-``k``-th data position of the codeword. The first payload of a pair leaves
-with its partner, so a stream that stops after an odd number of codewords
-keeps its last payload until the next codeword is decoded.
+``k``-th data position of the codeword. A pair leaves at most once per
+cycle. The first payload of a pair leaves with its partner, so a stream
+that stops after an odd number of codewords keeps its last payload until
+the next codeword is decoded.
 
-Latency of codeword ``n`` is the number of ``clk`` cycles from the edge that
-accepts the beat holding its last symbol to the edge at which ``pay_valid``
-carrying it is sampled. At the admissible pattern it is at most 100.
+Latency of pair ``m`` is the number of ``clk`` cycles from the edge that
+accepts the beat holding the last symbol of codeword ``2m+1`` to the edge at
+which ``pay_valid`` carrying the pair is sampled. It is at least 86, and at
+the admissible pattern at most 88, within the bound of 100. For example,
+beats accepted at edges 0 and 1 after a reset give codewords 0, 1 and 2, and
+the pair (0, 1) is sampled at edge 87. Counted from its own last beat, the
+even codeword of a pair also waits for its partner.
+
+Throughput equals the input rate at the admissible pattern: at the lane's
+pattern, 1,312.9 codewords leave per 1,000 cycles.
 
 Register port
 -------------
 
-A transfer starts at a ``reg_clk`` edge at which ``rp_req`` is 1. The host
-holds ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable until it sees ``rp_ack``.
-``rp_ack`` is 1 for exactly one cycle per transfer and never in two
-consecutive cycles, and ``rp_rdata`` is valid in that cycle (0 for a write).
-If ``rp_req`` is 1 in the cycle after ``rp_ack``, a new transfer starts.
+A transfer starts at a ``reg_clk`` edge R at which the port is idle and
+``rp_req`` is 1. The port captures ``rp_we``, ``rp_addr`` and ``rp_wdata``
+at R, and the host holds them, with ``rp_req``, until it samples ``rp_ack``.
+``rp_ack`` is 1 for exactly one cycle per transfer, and ``rp_rdata`` carries
+the read data in that cycle (0 for a write). The edge after ``rp_ack`` falls
+is ignored, so ``rp_ack`` is never 1 in two consecutive cycles. If
+``rp_req`` is 1 at the next edge, a new transfer starts there.
 
-Register map (*draft*; 32-bit registers, reserved bits read 0 and ignore
-writes, unmapped addresses read 0 and ignore writes):
+================================= ======================= ======================
+transfer                          ``rp_ack`` high after   next transfer from
+================================= ======================= ======================
+write, or read of ID, STATUS,     edge R+1                edge R+3
+configuration or unmapped address
+read of a counter                 edge R+4                edge R+6
+================================= ======================= ======================
+
+The counter read takes longer because it crosses to ``clk`` and back. Its
+timing holds for any phase between the clocks. A counter read also waits
+while the main domain is in reset (below).
+
+Register map (32-bit registers; reserved bits read 0 and ignore writes;
+unmapped addresses and read-only registers ignore writes; unmapped
+addresses read 0):
 
 ====== ============ ====== ============ ===========================================
 offset name         access reset        fields
 ====== ============ ====== ============ ===========================================
-0x0000 ID           RO     0x5DD0_1801  [15:8] NUM_TEST_PATTERNS, [7:0] revision 1,
-                                        [31:16] 0x5DD0
+0x0000 ID           RO     0x5DD0_1801  [31:16] 0x5DD0, [15:8] NUM_TEST_PATTERNS,
+                                        [7:0] revision 1
 0x0004 STATUS       RO     --           [0] main domain in reset
 0x0010 TRANS        RW     0x0005_1350  [2:0] t_nn, [6:4] t_nb, [10:8] t_bn,
                                         [14:12] t_bb, [18:16] c_init
@@ -92,35 +131,114 @@ offset name         access reset        fields
 0x0018 THRESH       RW     0x003A_0004  [3:0] ind_thr, [13:8] dm_thr_half,
                                         [21:16] dm_thr_quarter (signed)
 0x001C EXTR         RW     0x0000_0061  [1:0] ext_shift, [6:4] ext_default
-0x0100 CW_COUNT     RO     0            payloads decoded
-0x0104 CORR_BITS    RO     0            sum of corrected counts
-0x0108 PARITY_FAIL  RO     0            decodes that failed
-0x010C DROP_COUNT   RO     0            codewords dropped because staging was full
-0x0110 STAGED_COUNT RO     0            codewords that went through staging
+0x0100 CW_COUNT     RO     0            payloads delivered on ``pay_data``
+0x0104 CORR_BITS    RO     0            sum of their corrected counts
+0x0108 PARITY_FAIL  RO     0            payloads with the parity-failure flag
+0x010C DROP_COUNT   RO     0            codewords dropped at the input
+0x0110 STAGED_COUNT RO     0            codewords written to staging
 ====== ============ ====== ============ ===========================================
 
-The configuration fields are those of the decoding specification. Counters
-are 32 bits, wrap, and are cleared by the main reset only. A read of any
-counter address takes a new snapshot of all counters at one ``clk`` edge
-and returns the addressed one.
+The configuration fields are those of the decoding specification. The ID
+value above is for NUM_TEST_PATTERNS = 24. STATUS bit 0 is 1 from about two
+``reg_clk`` cycles after the main domain enters reset until about two
+after it leaves.
 
-Resets (*draft*)
-----------------
+Counters are 32 bits, wrap, and are cleared by the main reset only.
+``CW_COUNT``, ``CORR_BITS`` and ``PARITY_FAIL`` count a pair when it is
+released to the output, one ``clk`` cycle before ``pay_valid`` carries it,
+so they never count an even payload that still waits for its partner. A
+read of any counter address takes a new snapshot of all five counters at
+one ``clk`` edge and returns the addressed one, so the five values of one
+snapshot are consistent only within that read. That edge lies between the
+capture edge R and ``rp_ack``.
 
-Each reset is asserted asynchronously at its pin and released through a
-synchronizer in its own domain. Minimum lengths: ``rst_n`` low for at least
-16 ``clk`` cycles, ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles. If
-``rst_n`` is sampled high for the first time at ``clk`` edge E0, the first
-beat that can be accepted is the one sampled at edge E0 + 3. If
-``reg_rst_n`` is sampled high for the first time at ``reg_clk`` edge R0, the
-first request that can start is the one sampled at edge R0 + 3.
+Configuration updates
+---------------------
 
-A main reset alone discards every codeword in flight (nothing partial leaves
-``pay_data``), clears the counters and the drop counter, and keeps the
-register file. When it ends, the ``clk``-side copy of the configuration is
-reloaded whole from the register file. A counter read in flight during a
-main reset is not acknowledged until the main reset has ended; it then
-returns the cleared counters. A register reset alone aborts a transfer in
-flight without an acknowledge, returns the register file to its reset
-values, and leaves the data path running; when it ends, the ``clk``-side
-copy is reloaded with those values.
+The configuration is meant to be written before traffic. A write changes
+the register at edge R+1 and reaches the engines within 4 ``clk`` cycles
+after that. Codewords whose first beat is accepted after the ``reg_clk``
+edge at which the write's ``rp_ack`` is sampled decode with the new values.
+Codewords whose pair was sampled on ``pay_data`` before the write's capture
+edge R decode with the old values. A codeword in between may decode with
+the old values, the new ones, or old values in some passes and new in
+later ones. Its payload still leaves in order and is counted.
+
+Resets
+------
+
+Each reset pin is sampled by a two-flop synchronizer in its own domain, so
+the reset takes effect, and ends, two edges after the pin is sampled.
+
+============== =============== ======================================================
+reset          minimum low     covers
+============== =============== ======================================================
+``rst_n``      16 ``clk``      synchronizer, one clearing edge, and three ``reg_clk``
+                               cycles so that STATUS always shows it
+``reg_rst_n``  4 ``reg_clk``   synchronizer and two clearing edges
+============== =============== ======================================================
+
+Main reset. If ``rst_n`` is first sampled low at edge L, every flop of the
+main domain clears at edge L+2, and beats sampled from edge L+1 on are
+discarded. A pair sampled on ``pay_data`` at edge L+2 or earlier is
+complete and valid, and ``pay_valid`` is 0 after that until new pairs come
+out. Every codeword in flight is discarded, so nothing partial leaves the
+port. If ``rst_n`` is then first sampled high at edge E0, the first beat
+that can be accepted is the one sampled at edge E0+2, and it is the first
+beat of a pair. Sequence numbers restart at 0.
+
+The main reset alone clears the counters and keeps the register file. While
+it lasts, the ``clk``-side copy of the configuration reloads from the
+register file at every edge, so the engines leave reset with the values the
+registers show. A counter read that meets a main reset is acknowledged only
+after the reset has ended and STATUS shows it. It returns either a snapshot
+taken before the reset began or one taken after it ended (counters cleared,
+plus whatever they counted since).
+
+Register reset. If ``reg_rst_n`` is first sampled low at ``reg_clk`` edge L,
+the register block clears at edge L+2. A transfer whose ``rp_ack`` was not
+yet 1 after edge L+1 is aborted without an acknowledge, and a write in it
+is lost. ``rp_ack`` is 0 from edge L+2 until transfers resume. The register
+file returns to its reset values, and the ``clk``-side copy follows within
+4 ``clk`` cycles of the reset ending at the latest. The data path keeps
+running, so codewords in flight may decode with a mix of old and reset
+values. The counters keep counting. If ``reg_rst_n`` is then first sampled
+high at edge R0, the first request that can start a transfer is the one
+sampled at edge R0+2.
+
+Both resets together give both effects. The configuration ends equal to the
+reset values whichever reset ends first.
+
+In test mode (``test_mode`` = 1) the synchronizers are bypassed, and each
+reset pin acts on its domain at the next edge.
+
+Where requests meet
+-------------------
+
+The outcome wherever two requests meet on one address or resource:
+
+================================================================== ============================================
+case                                                               outcome
+================================================================== ============================================
+configuration write during traffic                                 old, new or mixed values as in
+                                                                   "Configuration updates", and nothing is lost
+write, then read of one address in the next transfer               the read returns the written value
+two counter reads in consecutive transfers                         each takes its own snapshot, never older
+                                                                   than the one before
+counter read while the counters change                             all five come from one clk edge
+counter read during a main reset                                   waits, then returns a pre-reset or a post-
+                                                                   reset snapshot as in "Resets"
+register reset during a counter read                               aborted without acknowledge, and the next
+                                                                   counter read works normally
+main reset during a configuration write                            the write completes, and the copy reloads
+                                                                   with the new value
+beat sampled at edge E0+1, last cycle of the main reset            discarded
+beat sampled at edge E0+2, first cycle after the main reset        accepted, and it starts a pair
+request sampled at edge R0+2, first cycle after the register reset starts a transfer
+burst beyond the admissible pattern                                staged and delivered in order within the
+                                                                   allowance, otherwise dropped and counted
+FIFO and staging both full                                         the codeword is dropped before it gets a
+                                                                   number
+two codewords of one parity ready for one admission edge           the second slot stays empty at that edge
+write to a read-only or unmapped address                           ignored and acknowledged
+================================================================== ============================================

@@ -18,14 +18,14 @@ A codeword has 128 bits, numbered 0 to 127, carried by 64 PAM4 symbols.
 Symbol ``j`` carries bit ``2j`` (MSB) and bit ``2j+1`` (LSB) with Gray
 mapping:
 
-=========== ============ ==========
-level index nominal level bits MSB,LSB
-=========== ============ ==========
-0           -48          0 0
-1           -16          0 1
-2           +16          1 1
-3           +48          1 0
-=========== ============ ==========
+=========== ============= ============
+level index nominal level bits MSB LSB
+=========== ============= ============
+0           -48           0 0
+1           -16           0 1
+2           +16           1 1
+3           +48           1 0
+=========== ============= ============
 
 The parity-check matrix has column ``i`` for bit ``i``: the 7-bit binary
 value of ``i`` and a 1 for the overall parity. The syndrome of a hard word
@@ -158,18 +158,18 @@ statistics ``{parity_fail, corrected[2:0]}`` of pass 3.
 Default configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
-=============== =======
-field           reset
-=============== =======
-t_nn t_nb t_bn t_bb  0 5 3 1
-c_n0 c_n1 c_b0 c_b1  0 4 2 0
-c_init          5
-ind_thr         4
-dm_thr_half     0
-dm_thr_quarter  -6
-ext_shift       1
-ext_default     6
-=============== =======
+=================== =========
+field               reset
+=================== =========
+t_nn t_nb t_bn t_bb 0 5 3 1
+c_n0 c_n1 c_b0 c_b1 0 4 2 0
+c_init              5
+ind_thr             4
+dm_thr_half         0
+dm_thr_quarter      -6
+ext_shift           1
+ext_default         6
+=================== =========
 
 Decode engine
 -------------
@@ -231,9 +231,285 @@ stage    step
 25       write data and address sampled by the macros (edge 25)
 ======== ===================================================================
 
-Top level (*draft*)
--------------------
+Top level
+---------
 
-The top-level ports, register map, resets, gearbox, FIFO, staging,
-distributor, spine, collector and pair FIFO are specified in
-``doc/interface.rst`` and in the sections that follow here.
+The top level frames codewords from the sample beats, hands them to the
+engines' admission slots, and puts the payloads back in order. It runs on
+``clk`` except for the register block, which runs on ``reg_clk``. The ports,
+registers and reset behaviour that verification needs are in the interface
+specification. This section explains how the block meets them, and
+``model/cycle_model.py`` models every unit below cycle for cycle.
+
+Data flow
+~~~~~~~~~
+
+A beat is registered at the edge that accepts it (edge ``i``). At edge
+``i+1`` the gearbox frames the registered beat. Two beats carry three
+codewords: the first beat of a pair gives one codeword (symbols 0 to 63) and
+leaves symbols 64 to 95 in the straddle register, and the second gives two
+(the straddle register followed by symbols 0 to 31, then symbols 32 to 95).
+The first beat accepted after the main reset is always the first of a pair.
+Each framed codeword that is not dropped gets the next 9-bit sequence number
+and is written, in the same edge, to the FIFO, or to staging when the FIFO is
+full.
+
+The FIFO has four flop entries and keeps sequence order. An entry written at
+one edge can be handed on at the next. At each edge the distributor fills
+the admission slots that lie two edges ahead: engines 0 and 1 admit at
+phase 0 of the phase counter, engine 2 at phase 1 and engine 3 at phase 2,
+so the slots come 2, 1, 1. Candidates are taken in this order: the FIFO's
+first two entries, then the two oldest staged codewords whose words are
+ready on a staging macro's read port. When two codewords go out at one
+edge (phase 0) they must differ in the lowest sequence bit, otherwise the
+second slot stays empty. At the admissible pattern the FIFO holds
+consecutive numbers, so this rule never costs a slot there. It guarantees
+that the collector gets at most one payload of each parity per cycle, which
+bounds its hold registers.
+
+A codeword is dropped before it gets a number in two cases: it finds the
+FIFO full and staging full, or its number would be 448 or more ahead of the
+collector's next expected number (``expect``, which reaches the west column
+two edges late). The second rule keeps every payload in flight within 512
+numbers of ``expect``, so the 9-bit numbers and the reorder memory never
+wrap onto a live entry.
+
+The spine carries each handed codeword through exactly two register stages,
+the distributor's output register and one in the middle of the spine, to
+the engine's input register. The return path has two stages as well: one
+per engine beside the partition, and one near the east column that merges
+the four engines into two lanes (engine 1 alone, and engines 0, 2 and 3,
+which never complete in the same cycle). Every engine therefore has the
+same depth, and completion order follows admission order.
+
+================= ==============================================================
+edge              event for a codeword (beat accepted at ``i``)
+================= ==============================================================
+``i``             beat in the input register
+``i+1``           framed, numbered, written to the FIFO (or staging)
+``d >= i+2``      distributor output register (spine stage 1)
+``d+1``           spine stage 2
+``A = d+2``       engine admission
+``A+77``          engine ``out_valid``
+``A+78``          return stage 1
+``A+79``          return stage 2 (lanes)
+``A+80``          collector window, or a hold register
+``r >= A+81``     pair released into the pair FIFO, ``pay_valid`` high after ``r``
+``r+1``           ``pay_valid`` sampled at the port
+================= ==============================================================
+
+The collector keeps ``expect``, always even, and a window of eight flop
+entries for the numbers ``expect`` to ``expect+7``, indexed by the low three
+bits. A payload that arrives inside the window is written there. One that
+arrives beyond it waits in a hold register of its parity (two per parity)
+and is then written to the reorder memory of its parity at address
+``seq[8:1]``. A held payload whose number comes into the window goes to the
+window instead. Valid bits for all 512 memory entries are flops.
+
+The read pointer walks the pairs one per cycle. When the pair it points to
+lies in the window, it reads both macros in one cycle if either half is in
+memory (it skips the pair otherwise), and the data is written into the
+window at the next edge. A pair enters the window at least three cycles
+before ``expect`` can reach it, so every read is issued at least two cycles
+before it is needed. A read wins over a write on its macro, unless that
+parity's hold registers are both full, in which case the write goes first
+and the read waits a cycle. The distributor's parity rule gives at most one
+arrival of each parity per cycle, so two hold registers per parity never
+overflow.
+
+When the window holds both ``expect`` and ``expect+1``, the pair is released
+into the pair FIFO and ``expect`` advances by two, one pair per cycle at
+most. The pair FIFO's head drives ``pay_valid`` and ``pay_data`` from flops
+and leaves at every edge. Because the collector releases at most one pair
+per cycle, the model and the RTL never fill its second entry, which stays
+as the design review asks in case a later change releases two pairs in one
+cycle. The counters of delivered payloads, corrected bits and parity
+failures count at the release.
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 700 x 350 um. The data path runs west to east, and the two
+partition rows sit above and below the spine.
+
+=================== ================== =============================================
+region              size (um)          contents
+=================== ================== =============================================
+input column        50 x 350, west     input register, gearbox, FIFO, staging macros
+                                       stacked on the west edge, distributor
+partitions          300 x 140, four    ``u_engine0`` NW, ``u_engine1`` SW,
+                                       ``u_engine2`` NE, ``u_engine3`` SE; south
+                                       ones mirrored (MX)
+spine               70 high, middle    spine stage 2 and return stage 1, register
+                                       block and its synchronizers near the middle
+channel             12 wide            between west and east partitions
+output column       38 x 350, east     return stage 2, collector, reorder macros,
+                                       pair FIFO and output register
+=================== ================== =============================================
+
+Widths add up to 50 + 300 + 12 + 300 + 38 = 700 um and heights to
+140 + 70 + 140 = 350 um. The four staging macros (33.25 x 46.8 um each)
+stack to 187 um in the input column and the two reorder macros
+(16.72 x 84 um) to 168 um in the output column, both centred on the spine.
+After the stepping's strip of 17.5 um the die is 332.5 um tall, so the
+pins on the west, south and east edges are placed below 332 um.
+
+The spine's longest forward hop, from the distributor to an east
+partition's pins, is about 600 um, which is why it has two stages. Both
+stages and the return stages load only when their codeword or payload is
+valid.
+
+``clk`` (0.740 ns) clocks everything but the register block, and ``reg_clk``
+(4.0 ns) clocks the register block. Wide registers that load rarely sit
+behind ``sdd_clock_gate`` cells with the test enable on ``scan_en``: FIFO
+entries, the straddle register, spine and return stages, window entries,
+hold registers, pair FIFO entries, the counter snapshot and the
+configuration copy. Valid bits and control state are not gated.
+
+Input pattern and burst allowance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The admissible input pattern is at most 8 valid beats in any 9 cycles and
+at most 876 in any 1,000. The first rule means that no 9 consecutive cycles
+all carry a beat. The lane delivers 0.87529 beats per cycle (113.4375 GBd,
+96 symbols a beat, 1.35 GHz), an idle cycle after every 7 beats and after
+8 beats about once in 3,450 cycles.
+
+The cycle model searches every input pattern of a class from reset,
+breadth first over the input side's complete state (recent input history,
+gearbox half, slot phase and the age of each FIFO entry), until no new state
+appears. This is a proof for all patterns of the class, of any length.
+
+================================================ ====== ========= ========
+pattern class                                    states FIFO max  wait max
+================================================ ====== ========= ========
+lane: 7 or 8 valid beats between idle cycles     85     3         3
+no 9 consecutive valid beats                     1,799  3         3
+================================================ ====== ========= ========
+
+Occupancy is counted after the edge, so it includes the two entries that the
+second beat of a pair writes in that edge. The wait is the number of edges
+from the write to the distributor's output register. The FIFO never holds
+four, so no codeword is staged and no slot is lost while a codeword waits.
+The first rule alone gives this bound. The second keeps about 19 slots in
+every 1,000 cycles spare, which is what lets staged codewords in and the
+collector drain after a burst. The RTL asserts the bound: as long as no 9
+consecutive beats have been accepted since the main reset, the FIFO never
+holds four entries.
+
+A burst beyond the pattern (after an upstream stall, say) is absorbed by
+staging and the reorder memory, provided the input then pauses. The model
+runs the lane's pattern, a burst of ``K`` back-to-back beats, ``G`` idle
+cycles and the lane's pattern again, at eight phases of the lane's pattern,
+and bisects for the shortest gap ``G`` for which nothing is dropped, every
+payload leaves in order, and all payloads after the gap are within the
+latency bound. Recovery is counted from the end of the burst to the last
+cycle in which staging, the hold registers or the reorder memory hold
+anything, after which the collector stays on the direct path.
+
+========= ========== ======= ========== ========== ======== ==============
+burst (K) above lane gap (G) staged max memory max recovery staged latency
+========= ========== ======= ========== ========== ======== ==============
+9         1          1       1          0          3        89
+18        2          3       2          7          104      99
+36        4          18      5          31         108      117
+72        9          48      11         80         138      153
+144       18         108     23         182        198      229
+288       36         228     47         386        318      384
+========= ========== ======= ========== ========== ======== ==============
+
+As a rule, a burst of up to 288 back-to-back beats followed by at least
+``5K/6`` idle cycles loses nothing. The gap is needed because a parked
+payload costs a write and a read, and the two single-port reorder macros
+cannot drain a backlog while new payloads keep arriving at the lane's rate
+(each arriving payload beyond the window would need two of the two accesses
+per cycle that a pair read takes). Without the gap the backlog grows until
+the 448 limit drops input codewords, which then makes the gap. Order is
+kept in every case, and dropped codewords are counted in ``DROP_COUNT``.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The shortest path is 86 cycles from the beat that completes a pair to its
+``pay_valid``: 1 edge to frame, 1 to the distributor, 2 on the spine, 77 in
+the engine, 2 back, 1 to the window, 1 to release and 1 to the port sample.
+The FIFO wait adds up to 2 more and the partner wait is already inside a
+pair's measure. The model gives these figures for pair latency (defined in
+the interface specification) and the FIFO:
+
+============================================== =============== =========
+case                                           pair latency    FIFO max
+============================================== =============== =========
+lane pattern, 10 random phases, 5,000 cycles   88              3
+random admissible patterns, 20 x 6,000 cycles  88              3
+every 14-cycle start after reset, then 8 in 9  88              3
+============================================== =============== =========
+
+The bound of 100 therefore holds with 12 cycles to spare at every admissible
+pattern. Counted from its own last beat, the even payload of a pair also
+waits for its partner. That gives at most 88 cycles at the lane's pattern
+and 90 at the random admissible patterns, plus the length of any input gap
+between the two codewords.
+
+The engines offer 4/3 codeword slots per cycle, 1,333 per 1,000 cycles,
+against 1,312.9 at the lane's rate and 1,314 at the admissible limit, so the
+throughput at the port equals the input rate: 1,312.9 codewords per 1,000
+cycles at the lane's pattern.
+
+Top-level memories
+~~~~~~~~~~~~~~~~~~
+
+Staging uses four ``sdd_ram_64x256`` macros as two banks of 512-bit words,
+128 entries, with the entry's bank the low bit of its index. Only the second
+codeword of a pair can find the FIFO full (a full FIFO always has a slot
+leaving), so staging takes at most one write per edge. Its sequence numbers
+are kept in a 128 x 9 flop table. Reads go ahead on both banks, for the two
+oldest entries, one per bank, whenever the bank is not written in that edge.
+A read word stays on the macro's output until the bank's next access, so no
+flop copy is needed, and a write to the bank clears that readiness because
+the macro then shows the old word of the written address. Staging drains
+at up to two codewords per cycle when the FIFO leaves slots empty.
+
+The collector uses two ``sdd_ram_256x128`` macros, even numbers in one and
+odd in the other, at address ``seq[8:1]``, each word holding the 120-bit
+payload in bits 119:0 and the statistics in bits 123:120. No memory word is
+read before it was written since reset, because the valid bits and staging
+pointers are flops and are reset.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``sdd_reset_sync`` is a two-flop synchronizer without asynchronous reset,
+because ASAP7's scan flops have none, so both the assertion and the release
+of a reset reach the logic two edges after the pin is sampled. Its output
+flops are duplicated: the top's own logic takes one copy, and the engines
+another with exactly the same timing, so the top's phase counter and the
+engines' counters are 0 together in reset and count together afterwards.
+In ``test_mode`` the pin drives every copy directly.
+
+Configuration crosses to ``clk`` through an update toggle. The register
+block flips it on every write to a configuration register, and once at the
+first edge after the register reset ends. Two flops synchronize it on the
+``clk`` side, and a change reloads the whole ``clk``-side copy from the
+register file. While the main domain is in reset, the copy reloads at every
+edge, so it leaves reset holding what the register file shows. A reset of
+either domain alone therefore always ends with the copy equal to the
+registers. The register file is stable for at least one ``reg_clk`` period
+around the toggle, which covers the synchronizer and the reload.
+
+A counter read raises a request level in the register block. The ``clk``
+side synchronizes it and, when out of reset, loads all five counters into a
+snapshot register at one edge and raises an acknowledge level, which is
+synchronized back. The register block returns the addressed snapshot word,
+drops the request and does not start another snapshot until the acknowledge
+has fallen. The snapshot register has no reset, so a main reset cannot
+change it while the register block samples it. The main domain's reset
+state reaches the register block through its own synchronizer (``STATUS``
+bit 0), and a counter read is not acknowledged while it shows the main
+domain in reset.
+
+Minimum reset lengths follow from this. ``rst_n`` must be low for 16
+``clk`` cycles: two for the synchronizer, one to clear every flop, and
+enough to span three ``reg_clk`` cycles so that the register block's
+synchronizer always sees it. ``reg_rst_n`` must be low for 4 ``reg_clk``
+cycles: two for the synchronizer and two with the register block held.

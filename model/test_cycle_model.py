@@ -1,0 +1,118 @@
+"""Tests of the top-level cycle model and the figures that the specification quotes."""
+
+import random
+import unittest
+
+from model.cycle_model import (
+    FIFO_DEPTH, HOLD_DEPTH, LATENCY_BOUND, Top, admissible, allowance_case, burst_run,
+    exhaustive_latency, lane_pattern, latency_figures, random_admissible, search_fifo,
+)
+
+
+class PatternTest(unittest.TestCase):
+
+    def test_admissible(self):
+        self.assertTrue(admissible([1] * 8 + [0] + [1] * 8))
+        self.assertFalse(admissible([1] * 9))
+        self.assertFalse(admissible(([1] * 8 + [0]) * 112))
+        self.assertTrue(admissible(lane_pattern(5000, 0.5)))
+
+    def test_lane_rate(self):
+        pattern = lane_pattern(100000)
+        self.assertEqual(sum(pattern), 87528)
+        self.assertTrue(admissible(pattern))
+
+
+class FifoTest(unittest.TestCase):
+
+    def test_lane_exhaustive(self):
+        fifo_max, wait_max, staged, _ = search_fifo(lane=True)
+        self.assertEqual(fifo_max, 3)
+        self.assertEqual(wait_max, 3)
+        self.assertFalse(staged)
+
+    def test_admissible_exhaustive(self):
+        fifo_max, wait_max, staged, _ = search_fifo(lane=False)
+        self.assertEqual(fifo_max, 3)
+        self.assertLess(fifo_max, FIFO_DEPTH)
+        self.assertEqual(wait_max, 3)
+        self.assertFalse(staged)
+
+    def test_random_long_runs(self):
+        figures = latency_figures(runs=6, cycles=4000, seed=7)
+        for name in ("lane", "admissible"):
+            self.assertEqual(figures[name]["fifo"], 3)
+            self.assertLessEqual(figures[name]["wait"], 3)
+
+
+class LatencyTest(unittest.TestCase):
+
+    def test_first_pair(self):
+        top = Top().run([1, 1] + [0] * 120)
+        self.assertEqual(top.out_edges[0], (87, (0, 1)))
+        self.assertEqual(top.pair_latencies[0], 86)
+
+    def test_bound(self):
+        figures = latency_figures(runs=6, cycles=4000, seed=11)
+        self.assertEqual(figures["lane"]["latency"], 88)
+        self.assertLessEqual(figures["admissible"]["latency"], 88)
+        self.assertLessEqual(exhaustive_latency(11), 88)
+        self.assertLessEqual(88, LATENCY_BOUND)
+
+    def test_order_and_pairs(self):
+        rng = random.Random(5)
+        top = Top().run(random_admissible(3000, rng) + [0] * 200)
+        self.assertEqual(top.delivered, list(range(len(top.delivered))))
+        self.assertGreaterEqual(len(top.delivered), top.input.next_codeword - 1)
+        self.assertEqual(top.output.pair_fifo_max, 1)
+
+
+class BurstTest(unittest.TestCase):
+
+    # burst of back-to-back beats, shortest idle gap after it, staged
+    # codewords, reorder memory entries and recovery from the burst's end
+    ALLOWANCE = (
+        (9, 1, 1, 0, 3),
+        (18, 3, 2, 7, 104),
+        (36, 18, 5, 31, 108),
+        (72, 48, 11, 80, 138),
+        (144, 108, 23, 182, 198),
+        (288, 228, 47, 386, 318),
+    )
+
+    def test_allowance_rows(self):
+        for burst, idle, staged, memory, recovery in self.ALLOWANCE:
+            figures = allowance_case(burst, idle)
+            self.assertIsNotNone(figures, burst)
+            self.assertEqual(figures["staged"], staged, burst)
+            self.assertEqual(figures["memory"], memory, burst)
+            self.assertEqual(figures["recovery"], recovery, burst)
+            self.assertLessEqual(figures["hold"], HOLD_DEPTH)
+
+    def test_allowance_is_tight(self):
+        for burst, idle, _, _, _ in self.ALLOWANCE[1:4]:
+            self.assertIsNone(allowance_case(burst, idle - 1), burst)
+
+    def test_rule_of_thumb(self):
+        for burst, idle, _, _, _ in self.ALLOWANCE:
+            self.assertLessEqual(idle, (5 * burst + 5) // 6)
+
+    def test_beyond_allowance(self):
+        top = burst_run(400, 72, 0, 1500, 0.25)
+        dropped = set(top.input.dropped)
+        self.assertTrue(dropped)
+        kept = [c for c in range(top.input.next_codeword) if c not in dropped]
+        self.assertEqual(top.delivered, kept[:len(top.delivered)])
+        self.assertEqual(top.output.hold_max, HOLD_DEPTH)
+
+    def test_staging_full(self):
+        top = Top()
+        top.run([1] * 4000 + [0] * 3000)
+        self.assertTrue(top.input.dropped)
+        kept = [c for c in range(top.input.next_codeword) if c not in set(top.input.dropped)]
+        self.assertEqual(top.delivered, kept[:len(top.delivered)])
+        self.assertGreaterEqual(len(top.delivered), len(kept) - 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

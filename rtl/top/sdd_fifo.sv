@@ -1,0 +1,85 @@
+// Four-entry in-order codeword FIFO in flops
+module sdd_fifo
+  import sdd_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 write_first,
+  input  logic                 write_second,
+  input  logic [SEQ_BITS-1:0]  first_seq,
+  input  logic [SEQ_BITS-1:0]  second_seq,
+  input  logic [WORD_BITS-1:0] first_word,
+  input  logic [WORD_BITS-1:0] second_word,
+  input  logic [1:0]           take,
+
+  output logic [2:0]           count,
+  output logic [2:0]           free,
+  output logic [SEQ_BITS-1:0]  head_seq,
+  output logic [WORD_BITS-1:0] head_word,
+  output logic [SEQ_BITS-1:0]  next_seq,
+  output logic [WORD_BITS-1:0] next_word
+);
+
+  localparam int DEPTH = 4;
+
+  logic [1:0]           head_q;
+  logic [2:0]           count_q;
+  logic [SEQ_BITS-1:0]  entry_seq [DEPTH];
+  logic [WORD_BITS-1:0] entry_word [DEPTH];
+  logic [1:0]           tail;
+
+  assign tail = head_q + count_q[1:0];
+  assign count = count_q;
+  assign free = 3'(DEPTH) - count_q + 3'(take);
+
+  // Entries
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic select_first;
+    logic select_second;
+    logic entry_clk;
+
+    assign select_first = write_first && (tail == 2'(k));
+    assign select_second = write_second && (tail + 2'd1 == 2'(k));
+
+    sdd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select_first || select_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [SEQ_BITS-1:0]  entry_seq_q;
+    logic [WORD_BITS-1:0] entry_word_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_seq_q <= select_first ? first_seq : second_seq;
+      entry_word_q <= select_first ? first_word : second_word;
+    end
+
+    assign entry_seq[k] = entry_seq_q;
+    assign entry_word[k] = entry_word_q;
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      count_q <= '0;
+    end else begin
+      head_q <= head_q + take;
+      count_q <= count_q - 3'(take) + 3'(write_first) + 3'(write_second);
+    end
+  end
+
+  assign head_seq = entry_seq[head_q];
+  assign head_word = entry_word[head_q];
+  assign next_seq = entry_seq[head_q + 2'd1];
+  assign next_word = entry_word[head_q + 2'd1];
+
+  assert property (@(posedge clk) disable iff (!rst_n) 3'(take) <= count_q);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    count_q - 3'(take) + 3'(write_first) + 3'(write_second) <= 3'(DEPTH));
+
+endmodule

@@ -1,0 +1,75 @@
+// Return stage 2: merges the four engines into two lanes.
+// Engines 0, 2 and 3 complete in different cycles and share lane 0.
+module sdd_return_lanes
+  import sdd_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [ENGINES-1:0]      in_valid,
+  input  logic [SEQ_BITS-1:0]     in_seq [ENGINES],
+  input  logic [PAYLOAD_BITS-1:0] in_payload [ENGINES],
+  input  logic [STATS_BITS-1:0]   in_stats [ENGINES],
+  input  logic [SEQ_BITS-1:0]     expect_next,
+  output logic [1:0]              lane_valid,
+  output logic [1:0]              lane_near,
+  output logic [SEQ_BITS-1:0]     lane_seq [2],
+  output logic [PAYLOAD_BITS-1:0] lane_payload [2],
+  output logic [STATS_BITS-1:0]   lane_stats [2]
+);
+
+  localparam int WIDTH = SEQ_BITS + PAYLOAD_BITS + STATS_BITS;
+
+  logic [1:0]       merged_valid;
+  logic [WIDTH-1:0] merged [2];
+
+  assign merged_valid[0] = in_valid[0] || in_valid[2] || in_valid[3];
+  assign merged_valid[1] = in_valid[1];
+
+  always_comb begin
+    if (in_valid[2]) begin
+      merged[0] = {in_seq[2], in_stats[2], in_payload[2]};
+    end else if (in_valid[3]) begin
+      merged[0] = {in_seq[3], in_stats[3], in_payload[3]};
+    end else begin
+      merged[0] = {in_seq[0], in_stats[0], in_payload[0]};
+    end
+  end
+
+  assign merged[1] = {in_seq[1], in_stats[1], in_payload[1]};
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [WIDTH-1:0]    data;
+    logic [SEQ_BITS-1:0] offset;
+
+    // Collector's window test, a cycle early
+    assign offset = merged[l][WIDTH-1 -: SEQ_BITS] - expect_next;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_near[l] <= 1'b0;
+      end else begin
+        lane_near[l] <= offset < SEQ_BITS'(8);
+      end
+    end
+
+    sdd_spine_stage #(
+      .WIDTH (WIDTH)
+    ) u_stage (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .valid_in  (merged_valid[l]),
+      .data_in   (merged[l]),
+      .valid_out (lane_valid[l]),
+      .data_out  (data)
+    );
+
+    assign lane_seq[l] = data[WIDTH-1 -: SEQ_BITS];
+    assign lane_stats[l] = data[PAYLOAD_BITS +: STATS_BITS];
+    assign lane_payload[l] = data[PAYLOAD_BITS-1:0];
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({in_valid[0], in_valid[2], in_valid[3]}));
+
+endmodule

@@ -467,7 +467,12 @@ are kept in a 128 x 9 flop table. Reads go ahead on both banks, for the two
 oldest entries, one per bank, whenever the bank is not written in that edge.
 A read word stays on the macro's output until the bank's next access, so no
 flop copy is needed, and a write to the bank clears that readiness because
-the macro then shows the old word of the written address. Staging drains
+the macro then shows the old word of the written address. Each bank keeps
+one flop that says whether its output shows its oldest entry, and the
+sequence numbers of the two oldest entries are kept in flops, so the
+distributor's choice starts from registers. For the same reason the FIFO
+keeps the lowest sequence bits of its two oldest entries in flops, and the
+collector keeps the valid bits of the pair at its read pointer. Staging drains
 at up to two codewords per cycle when the FIFO leaves slots empty.
 
 The collector uses two ``sdd_ram_256x128`` macros, even numbers in one and

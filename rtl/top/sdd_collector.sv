@@ -21,8 +21,7 @@ module sdd_collector
   output logic                   release_valid,
   output logic [2*PAYLOAD_BITS-1:0] release_payload,
   output logic [STATS_BITS-1:0]  release_stats [2],
-  output logic [SEQ_BITS-1:0]    expect_seq,
-  output logic [SEQ_BITS-1:0]    expect_next
+  output logic [SEQ_BITS-1:0]    expect_seq
 );
 
   localparam int WINDOW = 8;
@@ -40,19 +39,25 @@ module sdd_collector
 
   logic [511:0]        memory_valid_q;
   logic [7:0]          read_pair_q;
+  logic                pair_stored_q [2];
   logic                landing_q [2];
   logic [1:0]          landing_slot_q;
   logic [ITEM_BITS-1:0] ram_item [2];
 
   assign expect_seq = expect_q;
-  assign expect_next = release_valid ? expect_q + SEQ_BITS'(2) : expect_q;
 
-  // Range test against the window
+  // Range test against the window, written without a subtraction: the upper
+  // six bits must equal those of base, or those of base plus eight
   function automatic logic in_window(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] base);
-    logic [SEQ_BITS-1:0] offset;
-    offset = seq - base;
-    return offset < SEQ_BITS'(WINDOW);
+    logic [5:0] base_high_next;
+    base_high_next = base[8:3] + 6'd1;
+    return (seq[8:3] == base[8:3] && seq[2:0] >= base[2:0])
+           || (seq[8:3] == base_high_next && seq[2:0] < base[2:0]);
   endfunction
+
+  logic [SEQ_BITS-1:0] expect_moved;
+
+  assign expect_moved = expect_q + SEQ_BITS'(2);
 
   // Release of the pair at expect
   logic [2:0] even_slot;
@@ -102,8 +107,8 @@ module sdd_collector
   logic [SEQ_BITS-1:0] write_seq [2];
 
   assign pair_in_window = (read_pair_q - expect_q[8:1]) < 8'(WINDOW / 2);
-  assign pair_stored[0] = memory_valid_q[{read_pair_q, 1'b0}];
-  assign pair_stored[1] = memory_valid_q[{read_pair_q, 1'b1}];
+  assign pair_stored[0] = pair_stored_q[0];
+  assign pair_stored[1] = pair_stored_q[1];
   assign read_blocked = (pair_stored[0] && beyond_count[0] == 2'(HOLD))
                         || (pair_stored[1] && beyond_count[1] == 2'(HOLD));
   assign do_read = pair_in_window && (pair_stored[0] || pair_stored[1]) && !read_blocked;
@@ -150,6 +155,42 @@ module sdd_collector
     end
   end
 
+  // Valid bits of the pair that the pointer shows after this edge, looked up
+  // a cycle early because the 256-way choice does not fit ahead of the ports
+  logic       advance;
+  logic [7:0] read_pair_ahead;
+
+  assign advance = do_read || skip_pair;
+  assign read_pair_ahead = read_pair_q + 8'd1;
+
+  for (genvar p = 0; p < 2; p++) begin : g_stored
+    logic [255:0] valid_ahead;
+    logic         stored_ahead;
+    logic         write_here;
+    logic         write_ahead;
+
+    // Rotated by one pair, so the lookup needs no incremented pointer
+    for (genvar k = 0; k < 256; k++) begin : g_rotate
+      assign valid_ahead[k] = memory_valid_q[2 * ((k + 1) % 256) + p];
+    end
+
+    assign stored_ahead = valid_ahead[read_pair_q];
+    assign write_here = ram_write[p] && write_seq[p][8:1] == read_pair_q;
+    assign write_ahead = ram_write[p] && write_seq[p][8:1] == read_pair_ahead;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_stored_q[p] <= 1'b0;
+      end else if (advance) begin
+        pair_stored_q[p] <= stored_ahead || write_ahead;
+      end else begin
+        pair_stored_q[p] <= pair_stored_q[p] || write_here;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) pair_stored_q[p] == memory_valid_q[{read_pair_q, 1'(p)}]);
+  end
+
   // Read pointer and landing data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +199,7 @@ module sdd_collector
       landing_q[1] <= 1'b0;
       landing_slot_q <= '0;
     end else begin
-      read_pair_q <= read_pair_q + 8'(do_read || skip_pair);
+      read_pair_q <= read_pair_q + 8'(advance);
       landing_q[0] <= ram_read[0];
       landing_q[1] <= ram_read[1];
       landing_slot_q <= read_pair_q[1:0];
@@ -188,10 +229,12 @@ module sdd_collector
     logic hold_near_next [HOLD];
     logic arrive_near_next;
 
+    // Both outcomes of the release are tested, and the release chooses last.
     for (genvar h = 0; h < HOLD; h++) begin : g_near
-      assign hold_near_next[h] = in_window(hold_seq[p][h], expect_next);
+      assign hold_near_next[h] = release_valid ? in_window(hold_seq[p][h], expect_moved)
+                                               : in_window(hold_seq[p][h], expect_q);
     end
-    assign arrive_near_next = in_window(arrive_seq, expect_next);
+    assign arrive_near_next = release_valid ? in_window(arrive_seq, expect_moved) : in_window(arrive_seq, expect_q);
 
     always_comb begin
       next_valid[0] = keep[0] || keep[1] || arrive;

@@ -16,6 +16,8 @@ module sdd_distributor
   input  logic [WORD_BITS-1:0] fifo_head_word,
   input  logic [SEQ_BITS-1:0]  fifo_next_seq,
   input  logic [WORD_BITS-1:0] fifo_next_word,
+  input  logic                 fifo_head_parity,
+  input  logic                 fifo_next_parity,
 
   input  logic                 staged_head_ready,
   input  logic                 staged_next_ready,
@@ -76,17 +78,24 @@ module sdd_distributor
     end
   end
 
+  // Parity rule from flops: the FIFO's parities and the staged numbers are registered
+  logic first_parity;
+  logic second_parity;
+
+  assign first_parity = fifo_one ? fifo_head_parity : staged_head_seq[0];
+  assign second_parity = fifo_two ? fifo_next_parity : fifo_one ? staged_head_seq[0] : staged_next_seq[0];
+
   // Slots of this edge
   logic give_first;
   logic give_second;
 
   assign give_first = first_valid;
-  assign give_second = (slot_phase_q == 2'd0) && second_valid && (second_seq[0] != first_seq[0]);
+  assign give_second = (slot_phase_q == 2'd0) && second_valid && (second_parity != first_parity);
 
   // FIFO departures written without the staged inputs, which they never
   // depend on, to keep the FIFO's write enables off the staging paths.
   assign fifo_take = 2'(fifo_one)
-                     + 2'((slot_phase_q == 2'd0) && fifo_two && (fifo_next_seq[0] != fifo_head_seq[0]));
+                     + 2'((slot_phase_q == 2'd0) && fifo_two && (fifo_next_parity != fifo_head_parity));
   assign staged_take = 2'(give_first && !fifo_one) + 2'(give_second && !fifo_two);
 
   // Spine stage 1, one register per engine

@@ -19,7 +19,9 @@ module sdd_fifo
   output logic [SEQ_BITS-1:0]  head_seq,
   output logic [WORD_BITS-1:0] head_word,
   output logic [SEQ_BITS-1:0]  next_seq,
-  output logic [WORD_BITS-1:0] next_word
+  output logic [WORD_BITS-1:0] next_word,
+  output logic                 head_parity,
+  output logic                 next_parity
 );
 
   localparam int DEPTH = 4;
@@ -73,12 +75,56 @@ module sdd_fifo
     end
   end
 
+  // Lowest sequence bits of the two oldest entries after this edge, kept in
+  // flops so that the distributor's parity rule does not wait for the entry
+  // multiplexers
+  logic head_parity_q;
+  logic next_parity_q;
+  logic parity_for [4];
+
+  for (genvar j = 0; j < 4; j++) begin : g_parity
+    logic stored;
+
+    if (j == 0) begin : g_head
+      assign stored = head_parity_q;
+    end else if (j == 1) begin : g_next
+      assign stored = next_parity_q;
+    end else begin : g_entry
+      assign stored = entry_seq[head_q + 2'(j)][0];
+    end
+
+    always_comb begin
+      if (write_first && count_q == 3'(j)) begin
+        parity_for[j] = first_seq[0];
+      end else if (write_second && count_q + 3'd1 == 3'(j)) begin
+        parity_for[j] = second_seq[0];
+      end else begin
+        parity_for[j] = stored;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_parity_q <= 1'b0;
+      next_parity_q <= 1'b0;
+    end else begin
+      head_parity_q <= parity_for[take];
+      next_parity_q <= parity_for[take + 2'd1];
+    end
+  end
+
+  assign head_parity = head_parity_q;
+  assign next_parity = next_parity_q;
+
   assign head_seq = entry_seq[head_q];
   assign head_word = entry_word[head_q];
   assign next_seq = entry_seq[head_q + 2'd1];
   assign next_word = entry_word[head_q + 2'd1];
 
   assert property (@(posedge clk) disable iff (!rst_n) 3'(take) <= count_q);
+  assert property (@(posedge clk) disable iff (!rst_n) count_q != 3'd0 |-> head_parity_q == head_seq[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) count_q > 3'd1 |-> next_parity_q == next_seq[0]);
   assert property (@(posedge clk) disable iff (!rst_n)
     count_q - 3'(take) + 3'(write_first) + 3'(write_second) <= 3'(DEPTH));
 

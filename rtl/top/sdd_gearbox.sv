@@ -18,7 +18,7 @@ module sdd_gearbox
 
   input  logic [2:0]           fifo_free,
   input  logic                 staging_full,
-  input  logic [SEQ_BITS-1:0]  expect_west,
+  input  logic [SEQ_BITS-1:0]  expect_early,
 
   output logic                 fifo_write_first,
   output logic                 fifo_write_second,
@@ -67,16 +67,16 @@ module sdd_gearbox
   assign second_word = beat_q[767:256];
 
   // Numbering, FIFO, staging or drop
-  logic [SEQ_BITS-1:0] distance;
   logic                accept_first;
   logic                accept_second;
   logic                second_to_fifo;
   logic [1:0]          framed;
   logic [1:0]          numbered;
+  logic                room_first_q;
+  logic                room_second_q;
 
-  assign distance = next_seq_q - expect_west;
-  assign accept_first = beat_valid_q && (distance < SEQ_BITS'(REORDER_LIMIT));
-  assign accept_second = beat_valid_q && second_q && (distance < SEQ_BITS'(REORDER_LIMIT - 1));
+  assign accept_first = beat_valid_q && room_first_q;
+  assign accept_second = beat_valid_q && second_q && room_second_q;
   assign second_to_fifo = fifo_free >= 3'd2;
 
   assign fifo_write_first = accept_first;
@@ -89,15 +89,33 @@ module sdd_gearbox
   assign numbered = 2'(accept_first) + 2'(fifo_write_second) + 2'(stage_write);
   assign drop_count = framed - numbered;
 
+  // Distance to the collector for the next cycle, one test for each count
+  // of numbered codewords. expect_early reaches the west column one edge
+  // before the distance is used.
+  logic room_first_for [4];
+  logic room_second_for [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_room
+    logic [SEQ_BITS-1:0] distance;
+
+    assign distance = next_seq_q + SEQ_BITS'(k) - expect_early;
+    assign room_first_for[k] = distance < SEQ_BITS'(REORDER_LIMIT);
+    assign room_second_for[k] = distance < SEQ_BITS'(REORDER_LIMIT - 1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_q <= 1'b0;
       next_seq_q <= '0;
+      room_first_q <= 1'b1;
+      room_second_q <= 1'b1;
     end else begin
       if (beat_valid_q) begin
         second_q <= !second_q;
       end
       next_seq_q <= next_seq_q + SEQ_BITS'(numbered);
+      room_first_q <= room_first_for[numbered];
+      room_second_q <= room_second_for[numbered];
     end
   end
 

@@ -27,33 +27,67 @@ module sdd_staging
 
   localparam int DEPTH = 128;
 
-  logic [6:0]          write_ptr_q;
-  logic [6:0]          read_ptr_q;
-  logic [7:0]          count_q;
-  logic [SEQ_BITS-1:0] seq_table_q [DEPTH];
-  logic                port_ready_q [2];
-  logic [6:0]          port_entry_q [2];
+  logic [6:0]           write_ptr_q;
+  logic [6:0]           read_ptr_q;
+  logic [7:0]           count_q;
+  logic [SEQ_BITS-1:0]  seq_table_q [DEPTH];
   logic [WORD_BITS-1:0] bank_word [2];
+
+  // A bank is current when its output shows its oldest entry at or after the
+  // read pointer. This bit stands in for comparing the entry on the output
+  // with the pointer, which was too slow ahead of the distributor.
+  logic                 current_q [2];
+  logic [SEQ_BITS-1:0]  head_seq_q;
+  logic [SEQ_BITS-1:0]  next_seq_q;
 
   assign full = count_q == 8'(DEPTH);
 
   // Readiness of the two oldest entries
-  logic [6:0] next_ptr;
-
-  assign next_ptr = read_ptr_q + 7'd1;
-  assign head_ready = (count_q != 8'd0) && port_ready_q[read_ptr_q[0]]
-                      && (port_entry_q[read_ptr_q[0]] == read_ptr_q);
-  assign next_ready = (count_q > 8'd1) && port_ready_q[next_ptr[0]]
-                      && (port_entry_q[next_ptr[0]] == next_ptr);
-  assign head_seq = seq_table_q[read_ptr_q];
-  assign next_seq = seq_table_q[next_ptr];
+  assign head_ready = (count_q != 8'd0) && current_q[read_ptr_q[0]];
+  assign next_ready = (count_q > 8'd1) && current_q[!read_ptr_q[0]];
+  assign head_seq = head_seq_q;
+  assign next_seq = next_seq_q;
   assign head_word = bank_word[read_ptr_q[0]];
-  assign next_word = bank_word[next_ptr[0]];
+  assign next_word = bank_word[!read_ptr_q[0]];
 
   // Sequence table
   always_ff @(posedge clk) begin
     if (write) begin
       seq_table_q[write_ptr_q] <= write_seq;
+    end
+  end
+
+  // Sequence numbers of the two oldest entries after this edge, chosen late by take
+  logic [SEQ_BITS-1:0] ahead_seq [4];
+
+  for (genvar j = 0; j < 4; j++) begin : g_ahead
+    logic [SEQ_BITS-1:0] stored;
+
+    if (j == 0) begin : g_head
+      assign stored = head_seq_q;
+    end else if (j == 1) begin : g_next
+      assign stored = next_seq_q;
+    end else begin : g_table
+      // Rotated by j entries, so the lookup needs no incremented pointer
+      logic [SEQ_BITS-1:0] rotated [DEPTH];
+
+      for (genvar k = 0; k < DEPTH; k++) begin : g_rotate
+        assign rotated[k] = seq_table_q[(k + j) % DEPTH];
+      end
+
+      assign stored = rotated[read_ptr_q];
+    end
+    // The write pointer is count_q entries past the read pointer.
+    assign ahead_seq[j] = (write && count_q == 8'(j)) ? write_seq : stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_seq_q <= '0;
+      next_seq_q <= '0;
+    end else begin
+      head_seq_q <= ahead_seq[take];
+      next_seq_q <= ahead_seq[take + 2'd1];
     end
   end
 
@@ -66,36 +100,41 @@ module sdd_staging
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       bank_write;
+    logic       exists_for [4];
     logic       read_for [4];
     logic [5:0] address_for [4];
-    logic [6:0] target_for [4];
     logic       bank_read;
-    logic [6:0] target;
     logic       access;
     logic [5:0] address;
+    logic       first_skip;
 
     assign bank_write = write && (write_ptr_q[0] == 1'(b));
+    assign first_skip = read_ptr_q[0] != 1'(b);
 
-    // The read decision for each number of departures, chosen late by take
+    // The read decision for each number of departures, chosen late by take.
+    // The output still shows the target when the oldest entry of this bank
+    // was not among the departures.
     for (genvar k = 0; k < 3; k++) begin : g_take
       logic [6:0] base;
       logic       skip;
+      logic [6:0] target;
+      logic       shown;
 
       assign base = read_ptr_q + 7'(k);
       assign skip = base[0] != 1'(b);
-      assign target_for[k] = base + 7'(skip);
-      assign address_for[k] = target_for[k][6:1];
-      assign read_for[k] = (count_q > 8'(k) + 8'(skip))
-                           && !(port_ready_q[b] && port_entry_q[b] == target_for[k]);
+      assign target = base + 7'(skip);
+      assign address_for[k] = target[6:1];
+      assign exists_for[k] = count_q > 8'(k) + 8'(skip);
+      assign shown = current_q[b] && (k == 0 || (k == 1 && first_skip));
+      assign read_for[k] = exists_for[k] && !shown;
     end
 
     // take never reaches 3
+    assign exists_for[3] = 1'b0;
     assign read_for[3] = 1'b0;
-    assign target_for[3] = target_for[2];
     assign address_for[3] = address_for[2];
 
     assign bank_read = !bank_write && read_for[take];
-    assign target = target_for[take];
     assign access = bank_write || bank_read;
     assign address = bank_write ? write_ptr_q[6:1] : address_for[take];
 
@@ -117,15 +156,13 @@ module sdd_staging
       .rdata (bank_word[b][511:256])
     );
 
+    // A write shows the old word of its address, and a missing target is
+    // written to this bank before it can be read, so both end currency.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        port_ready_q[b] <= 1'b0;
-        port_entry_q[b] <= '0;
-      end else if (bank_write) begin
-        port_ready_q[b] <= 1'b0;
-      end else if (bank_read) begin
-        port_ready_q[b] <= 1'b1;
-        port_entry_q[b] <= target;
+        current_q[b] <= 1'b0;
+      end else begin
+        current_q[b] <= !bank_write && exists_for[take];
       end
     end
   end

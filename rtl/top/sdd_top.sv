@@ -52,7 +52,7 @@ module sdd_top
 
   // Input side
   logic [SEQ_BITS-1:0]  expect_seq;
-  logic [SEQ_BITS-1:0]  expect_west;
+  logic [SEQ_BITS-1:0]  expect_early;
   logic [2:0]           fifo_count;
   logic [2:0]           fifo_free;
   logic                 staging_full;
@@ -70,6 +70,8 @@ module sdd_top
   logic [WORD_BITS-1:0] fifo_head_word;
   logic [SEQ_BITS-1:0]  fifo_next_seq;
   logic [WORD_BITS-1:0] fifo_next_word;
+  logic                 fifo_head_parity;
+  logic                 fifo_next_parity;
   logic                 staged_head_ready;
   logic                 staged_next_ready;
   logic [SEQ_BITS-1:0]  staged_head_seq;
@@ -85,7 +87,7 @@ module sdd_top
     .smp_data          (smp_data),
     .fifo_free         (fifo_free),
     .staging_full      (staging_full),
-    .expect_west       (expect_west),
+    .expect_early      (expect_early),
     .fifo_write_first  (fifo_write_first),
     .fifo_write_second (fifo_write_second),
     .first_seq         (first_seq),
@@ -112,7 +114,9 @@ module sdd_top
     .head_seq     (fifo_head_seq),
     .head_word    (fifo_head_word),
     .next_seq     (fifo_next_seq),
-    .next_word    (fifo_next_word)
+    .next_word    (fifo_next_word),
+    .head_parity  (fifo_head_parity),
+    .next_parity  (fifo_next_parity)
   );
 
   sdd_staging u_staging (
@@ -145,6 +149,8 @@ module sdd_top
     .fifo_head_word    (fifo_head_word),
     .fifo_next_seq     (fifo_next_seq),
     .fifo_next_word    (fifo_next_word),
+    .fifo_head_parity  (fifo_head_parity),
+    .fifo_next_parity  (fifo_next_parity),
     .staged_head_ready (staged_head_ready),
     .staged_next_ready (staged_next_ready),
     .staged_head_seq   (staged_head_seq),
@@ -160,12 +166,12 @@ module sdd_top
 
   sdd_pipe #(
     .WIDTH  (SEQ_BITS),
-    .STAGES (2)
+    .STAGES (1)
   ) u_expect_pipe (
     .clk      (clk),
     .rst_n    (top_rst_n),
     .data_in  (expect_seq),
-    .data_out (expect_west)
+    .data_out (expect_early)
   );
 
   // Configuration and registers
@@ -322,7 +328,6 @@ module sdd_top
   // Return stage 2 and output side
   logic [1:0]              lane_valid;
   logic [1:0]              lane_near;
-  logic [SEQ_BITS-1:0]     expect_next;
   logic [SEQ_BITS-1:0]     lane_seq [2];
   logic [PAYLOAD_BITS-1:0] lane_payload [2];
   logic [STATS_BITS-1:0]   lane_stats [2];
@@ -338,7 +343,8 @@ module sdd_top
     .in_seq       (return_seq),
     .in_payload   (return_payload),
     .in_stats     (return_stats),
-    .expect_next  (expect_next),
+    .expect_seq    (expect_seq),
+    .release_valid (release_valid),
     .lane_valid   (lane_valid),
     .lane_near    (lane_near),
     .lane_seq     (lane_seq),
@@ -358,8 +364,7 @@ module sdd_top
     .release_valid   (release_valid),
     .release_payload (release_payload),
     .release_stats   (release_stats),
-    .expect_seq      (expect_seq),
-    .expect_next     (expect_next)
+    .expect_seq      (expect_seq)
   );
 
   sdd_pair_fifo u_pair_fifo (

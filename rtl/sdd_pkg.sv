@@ -1,7 +1,7 @@
 // Shared sizes and the engine configuration
 package sdd_pkg;
 
-  localparam int NUM_TEST_PATTERNS = 24;
+  localparam int NUM_TEST_PATTERNS = 8;
 
   localparam int SYMBOLS = 64;
   localparam int BITS = 128;

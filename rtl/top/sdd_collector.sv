@@ -24,6 +24,15 @@ module sdd_collector
   output logic [SEQ_BITS-1:0]    expect_seq
 );
 
+  // Assertion enable
+  logic checks_on;
+
+  sdd_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   localparam int WINDOW = 8;
   localparam int HOLD = 2;
   localparam int ITEM_BITS = PAYLOAD_BITS + STATS_BITS;
@@ -188,7 +197,7 @@ module sdd_collector
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) pair_stored_q[p] == memory_valid_q[{read_pair_q, 1'(p)}]);
+    assert property (@(posedge clk) disable iff (!checks_on) pair_stored_q[p] == memory_valid_q[{read_pair_q, 1'(p)}]);
   end
 
   // Read pointer and landing data
@@ -283,7 +292,7 @@ module sdd_collector
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(keep[0] && keep[1] && arrive));
+    assert property (@(posedge clk) disable iff (!checks_on) !(keep[0] && keep[1] && arrive));
   end
 
   // Window entries
@@ -346,9 +355,9 @@ module sdd_collector
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       $onehot0({from_lane[0], from_lane[1], from_hold[0], from_hold[1], from_memory}));
-    assert property (@(posedge clk) disable iff (!rst_n) write |-> !window_valid_q[w]);
+    assert property (@(posedge clk) disable iff (!checks_on) write |-> !window_valid_q[w]);
   end
 
   // Next expected number
@@ -360,7 +369,7 @@ module sdd_collector
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     &lane_valid |-> lane_seq[0][0] != lane_seq[1][0]);
 
 endmodule

@@ -24,6 +24,15 @@ module sdd_fifo
   output logic                 next_parity
 );
 
+  // Assertion enable
+  logic checks_on;
+
+  sdd_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   localparam int DEPTH = 4;
 
   logic [1:0]           head_q;
@@ -122,10 +131,10 @@ module sdd_fifo
   assign next_seq = entry_seq[head_q + 2'd1];
   assign next_word = entry_word[head_q + 2'd1];
 
-  assert property (@(posedge clk) disable iff (!rst_n) 3'(take) <= count_q);
-  assert property (@(posedge clk) disable iff (!rst_n) count_q != 3'd0 |-> head_parity_q == head_seq[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) count_q > 3'd1 |-> next_parity_q == next_seq[0]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on) 3'(take) <= count_q);
+  assert property (@(posedge clk) disable iff (!checks_on) count_q != 3'd0 |-> head_parity_q == head_seq[0]);
+  assert property (@(posedge clk) disable iff (!checks_on) count_q > 3'd1 |-> next_parity_q == next_seq[0]);
+  assert property (@(posedge clk) disable iff (!checks_on)
     count_q - 3'(take) + 3'(write_first) + 3'(write_second) <= 3'(DEPTH));
 
 endmodule

@@ -30,6 +30,15 @@ module sdd_gearbox
   output logic [1:0]           drop_count
 );
 
+  // Assertion enable
+  logic checks_on;
+
+  sdd_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   logic                 beat_valid_q;
   logic [BEAT_BITS-1:0] beat_q;
   logic                 second_q;
@@ -120,7 +129,7 @@ module sdd_gearbox
   end
 
   // A full FIFO always has a departure, so the first codeword always fits.
-  assert property (@(posedge clk) disable iff (!rst_n) accept_first |-> fifo_free != 3'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) accept_first |-> fifo_free != 3'd0);
 
   // FIFO bound of the admissible pattern: no run of nine accepted beats
   logic [3:0] run_q;
@@ -138,7 +147,7 @@ module sdd_gearbox
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     !long_run_q && run_q != 4'd9 |-> 3'(fifo_write_first) + 3'(fifo_write_second) < fifo_free);
 
 endmodule

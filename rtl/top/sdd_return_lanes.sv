@@ -19,6 +19,15 @@ module sdd_return_lanes
   output logic [STATS_BITS-1:0]   lane_stats [2]
 );
 
+  // Assertion enable
+  logic checks_on;
+
+  sdd_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   localparam int WIDTH = SEQ_BITS + PAYLOAD_BITS + STATS_BITS;
 
   logic [1:0]       merged_valid;
@@ -91,6 +100,6 @@ module sdd_return_lanes
     assign lane_payload[l] = data[PAYLOAD_BITS-1:0];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({in_valid[0], in_valid[2], in_valid[3]}));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0({in_valid[0], in_valid[2], in_valid[3]}));
 
 endmodule

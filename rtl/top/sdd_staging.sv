@@ -25,6 +25,15 @@ module sdd_staging
   output logic [WORD_BITS-1:0] next_word
 );
 
+  // Assertion enable
+  logic checks_on;
+
+  sdd_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   localparam int DEPTH = 128;
 
   logic [6:0]           write_ptr_q;
@@ -180,8 +189,8 @@ module sdd_staging
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && full));
-  assert property (@(posedge clk) disable iff (!rst_n) take != 2'd0 |-> head_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) take == 2'd2 |-> next_ready);
+  assert property (@(posedge clk) disable iff (!checks_on) !(write && full));
+  assert property (@(posedge clk) disable iff (!checks_on) take != 2'd0 |-> head_ready);
+  assert property (@(posedge clk) disable iff (!checks_on) take == 2'd2 |-> next_ready);
 
 endmodule

@@ -1,0 +1,13 @@
+// Top-level testbench of sdd_top, read from the repository root. The clock-gate cell comes from the PDK:
+//   verilator --binary --timing -j 4 -f tb/sdd_tb.f $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+//   obj_dir/Vsdd_tb +test=workload +period_ns=0.740
+--top-module sdd_tb
+rtl/sdd_pkg.sv
+rtl/engine/sdd_eng_pkg.sv
+rtl/engine/sdd_dec_pkg.sv
+-y rtl
+-y rtl/top
+-y rtl/engine
+-y rtl/sim
++libext+.sv
+tb/sdd_tb.sv

@@ -1,0 +1,27 @@
+# Tool commands and their options; the Makefile reaches the tools only through these
+THREADS ?= 4
+
+# Synthesis; scan flops come only from the swap after the floorplan
+SYNTH_EFFORT ?= medium
+SYNTHESIZE = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+             SYNTH_DONT_USE="$(DONT_USE) SDF*" \
+             SYNTH_LEF="$(KIT_LEF)" SYNTH_LIB="$(KIT_LIB_SS)" \
+             gatesyn tools/synth.tcl
+
+# Place and route; the stage script is the last word
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence of a level: every clock of the level, scan held off
+EQCHECK_WALL ?= 3600
+EQCHECK_CLOCKS ?= 'clk'
+EQCHECK_RESET ?= rst_n: 0
+EQCHECK_RESET_CYCLES ?= 4
+EQUIVALENCE = env EQCHECK_LIBS="$(KIT_LIB_SS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
+              EQCHECK_CLOCKS="$(EQCHECK_CLOCKS)" EQCHECK_CONSTANTS="scan_en: 0" \
+              EQCHECK_RESET="$(EQCHECK_RESET)" EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/eqcheck_level.sh
+
+# Version lines for the signature of every stage
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/null; eqcheck --version 2>/dev/null)
+
+# Report hooks sourced by the layout scripts
+FAILING_PATHS = tools/hooks/failing_paths.tcl

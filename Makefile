@@ -1,0 +1,71 @@
+# Lizardite-SDD build: synthesis and layout by level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(KIT)/lib/NLDM
+VTS := LVT RVT SLVT
+
+# Kit views
+KIT_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef \
+          $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+          $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+          $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+          $(KIT)/lef/fakeram7_64x256.lef
+kit_lib = $(foreach vt,$(VTS),\
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+          $(KIT_LIB_DIR)/fakeram7_64x256.lib
+KIT_LIB_SS = $(call kit_lib,SS)
+KIT_LIB_TT = $(call kit_lib,TT)
+KIT_LIB_FF = $(call kit_lib,FF)
+
+# Cells kept out of every step: the smallest sizes crowd the pins, DFFHQx4 has no scan twin,
+# and scan flops, latches and clock gates come only from the RTL or the scan swap.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* \
+           ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+include tools/tools.mk
+
+# Runs a stage unless its signature (tool versions, command and the content of its inputs)
+# equals the one recorded when it last ran. Dates are not trusted: the build folder may come
+# back from elsewhere. $(1) stamp, $(2) inputs, $(3) outputs, $(4) command.
+define stage
+	@mkdir -p $(dir $(1))
+	@signature=$$( { echo "$(TOOL_VERSIONS)"; echo '$(subst ','"'"',$(4))'; cat $(2); } | md5sum | cut -c1-32 ); \
+	missing=$$(for output in $(3); do [ -e $$output ] || echo $$output; done); \
+	if [ -z "$$missing" ] && [ "$$(cat $(1) 2>/dev/null)" = "$$signature" ]; then \
+	  echo "$(notdir $(1)): unchanged"; \
+	else \
+	  rm -f $(1); \
+	  echo "$(notdir $(1)): running"; \
+	  start=$$(date +%s); \
+	  $(4); \
+	  for output in $(3); do [ -e $$output ] || { echo "$(notdir $(1)): $$output was not written"; exit 1; }; done; \
+	  echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s"; \
+	  echo $$signature > $(1); \
+	fi
+endef
+
+# Settings that every layout session of level $(1) reads
+layout_env = env KIT=$(KIT) KIT_LEF="$(KIT_LEF)" KIT_LIB="$(KIT_LIB_SS)" DONT_USE="$(DONT_USE)" \
+             FLOW_DIR=flow DESIGN_TOP=$(1) BUILD_DIR=$(BUILD)/$(1)
+
+.PHONY: help
+help:
+	@echo "make synth-engine     synthesis of the decode engine"
+	@echo "make place-engine     engine through detailed placement"
+	@echo "make congestion-engine  global route of the placed engine: congestion and failing paths"
+	@echo "make early-engine     early sign-off checks on the placed engine"
+	@echo "make abstract-engine  LEF and SS/FF Liberty of the placed engine for the top level"
+	@echo "make eqcheck-engine   placed engine netlist against its RTL"
+
+# Levels
+include flow/engine/engine.mk
+-include flow/top/top.mk

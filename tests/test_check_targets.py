@@ -1,0 +1,48 @@
+"""The floorplan and scan target check fails on a broken placement and on input it can't read."""
+
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "targets"
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+
+
+def check(def_file, level="top"):
+    command = [sys.executable, str(ROOT / "scripts" / "check_targets.py"), "--level", level, "--def", str(def_file),
+               "--lef", str(KIT_LEF / "asap7_tech_1x_201209.lef"), str(KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
+               str(CASES / "sdd_engine.lef"),
+               "--settings", str(ROOT / "flow" / "top" / "global_place.tcl")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+class BrokenTopTest(unittest.TestCase):
+
+    def test_every_planted_fault_is_a_miss(self):
+        result = check(CASES / "broken_top.def")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        for item in ("macros/keepout", "macros/u_engine1", "channel/u_engine0-u_engine2", "pins/sides",
+                     "pins/heights", "layers/layout", "scan/flops", "scan/chains"):
+            self.assertIn(f"MISS  {item}:", result.stdout)
+        self.assertIn("not stitched", result.stdout)
+
+    def test_unparsed_line_cannot_run(self):
+        text = (CASES / "broken_top.def").read_text().replace("DIEAREA", "DIEAREA ( 0 0 ) ( 1 1 ) ;\nBOGUS", 1)
+        with tempfile.TemporaryDirectory() as folder:
+            broken = Path(folder) / "unparsed.def"
+            broken.write_text(text)
+            result = check(broken)
+        self.assertEqual(result.returncode, 2, result.stdout)
+        self.assertIn("unparsed line", result.stdout)
+
+    def test_missing_file_cannot_run(self):
+        result = check(CASES / "absent.def")
+        self.assertEqual(result.returncode, 2, result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()

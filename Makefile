@@ -64,8 +64,64 @@ help:
 	@echo "make congestion-engine  global route of the placed engine: congestion and failing paths"
 	@echo "make early-engine     early sign-off checks on the placed engine"
 	@echo "make abstract-engine  LEF and SS/FF Liberty of the placed engine for the top level"
-	@echo "make eqcheck-engine   placed engine netlist against its RTL"
+	@echo "make equivalence-engine   placed engine netlist against its RTL"
 
 # Levels
 include flow/engine/engine.mk
 -include flow/top/top.mk
+
+# Model, vectors and own tests
+VERILATE = verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/sdd_top.json"))["bench"]["plusargs"]))' | tr ' ' '~')
+
+.PHONY: vectors test-model test-engine bench-simulator bench-engine bench-top slack-engine slack-top \
+        picture ci check-engine
+
+vectors:
+	python3 model/gen_vectors.py
+
+test-model:
+	python3 -m unittest discover -s model -t . -v 2>&1 | tail -4
+	python3 -m unittest tests.test_check_targets 2>&1 | tail -4
+
+test-engine:
+	@mkdir -p $(BUILD)/engine_tb
+	$(VERILATE) --top-module sdd_engine_tb --Mdir $(BUILD)/engine_tb -f tests/engine/sdd_engine_tb.f > $(BUILD)/engine_tb/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/engine_tb/build.log; exit 1; }
+	$(BUILD)/engine_tb/Vsdd_engine_tb | tee $(BUILD)/engine_tb/run.log | tail -3
+	@tail -1 $(BUILD)/engine_tb/run.log | grep -qx "BENCH PASS"
+
+# Every run of the top-level testbench in the four-state simulator
+bench-simulator:
+	@mkdir -p $(BUILD)/simulator
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); \
+	  $(SIMULATE) -f tb/sdd_tb.f $(SIMULATE_CELLS) --top sdd_tb $$args +period_ns=0.740 > $(BUILD)/simulator/run.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(BUILD)/simulator/run.log); \
+	  echo "$$args: $$last"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { tail -20 $(BUILD)/simulator/run.log; exit 1; }; \
+	done
+
+# Sign-off's function checks; each run gets its own folder
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+bench-engine:
+	signoff run signoff/sdd_engine.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/sdd_engine.function
+
+bench-top:
+	signoff run signoff/sdd_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/sdd_top.function
+
+slack-engine: place-engine
+	python3 scripts/check_slack.py sdd_engine $(E)/reports/3_place_slack.txt
+
+slack-top: place-top
+	python3 scripts/check_slack.py sdd_top $(T)/8_place.summary.txt
+
+# The continuous-integration run (the README's test command)
+ci: test-model test-engine bench-simulator bench-engine bench-top
+	$(MAKE) place-engine slack-engine check-engine early-engine equivalence-engine abstract-engine
+	$(MAKE) place-top slack-top check-top early-top
+	@echo "CI: every step passed"
+
+check-engine: place-engine
+	python3 scripts/check_targets.py --level engine --def $(E)/3_place.def --lef $(KIT_LEF) \
+	  --settings flow/engine/place.tcl flow/engine/congestion.tcl

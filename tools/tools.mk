@@ -16,12 +16,17 @@ EQCHECK_WALL ?= 3600
 EQCHECK_CLOCKS ?= 'clk'
 EQCHECK_RESET ?= rst_n: 0
 EQCHECK_RESET_CYCLES ?= 4
+EQUIVALENCE_SCRIPT = tools/equivalence.sh
 EQUIVALENCE = env EQCHECK_LIBS="$(KIT_LIB_SS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
               EQCHECK_CLOCKS="$(EQCHECK_CLOCKS)" EQCHECK_CONSTANTS="scan_en: 0" \
-              EQCHECK_RESET="$(EQCHECK_RESET)" EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/eqcheck_level.sh
+              EQCHECK_RESET="$(EQCHECK_RESET)" EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/equivalence.sh
 
 # Version lines for the signature of every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/null; eqcheck --version 2>/dev/null)
 
 # Report hooks sourced by the layout scripts
 FAILING_PATHS = tools/hooks/failing_paths.tcl
+
+# Simulation of a testbench file list in the four-state simulator
+SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/simulator
+SIMULATE_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -12,7 +12,7 @@ engine_layout = $(call layout_env,$(ENGINE)) NETLIST=$(E)/synth/synth.v FLOW_SDC
                 || { tail -20 $(E)/logs/$(notdir $(basename $(3))).log; exit 1; }
 
 .PHONY: synth-engine floorplan-engine pins-engine grid-engine scan-engine place-engine \
-        early-engine abstract-engine eqcheck-engine congestion-engine netlist-engine
+        early-engine abstract-engine equivalence-engine congestion-engine netlist-engine
 
 synth-engine:
 	@mkdir -p $(E)/logs
@@ -70,13 +70,13 @@ abstract-engine: place-engine
 # The placed netlist against the RTL, in functional mode: scan_en held low, scan_out left out
 netlist-engine: place-engine
 	$(call stage,$(E)/3_place_netlist.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/common/netlist.tcl,\
-	  $(E)/3_place.v $(E)/eqcheck/in/net.v,\
+	  $(E)/3_place.v $(E)/equivalence/in/net.v,\
 	  $(call engine_layout,common/netlist.tcl,3_place.odb,3_place_netlist.odb,\
-	  NETLIST_OUT=$(E)/3_place.v FUNCTIONAL_OUT=$(E)/eqcheck/in/net.v SCAN_OUTPUTS="scan_out*"))
+	  NETLIST_OUT=$(E)/3_place.v FUNCTIONAL_OUT=$(E)/equivalence/in/net.v SCAN_OUTPUTS="scan_out*"))
 
-eqcheck-engine: netlist-engine
-	$(call stage,$(E)/eqcheck/eqcheck.stamp,$(E)/3_place_netlist.stamp $(ENGINE_RTL) tools/eqcheck_level.sh,\
-	  $(E)/eqcheck/report.json,\
-	  $(EQUIVALENCE) $(ENGINE) $(E)/eqcheck $(E)/synth/stages "$(ENGINE_RTL)" > $(E)/logs/eqcheck.log 2>&1 \
-	  || { tail -20 $(E)/logs/eqcheck.log; exit 1; })
+equivalence-engine: netlist-engine
+	$(call stage,$(E)/equivalence/equivalence.stamp,$(E)/3_place_netlist.stamp $(ENGINE_RTL) $(EQUIVALENCE_SCRIPT),\
+	  $(E)/equivalence/report.json,\
+	  $(EQUIVALENCE) $(ENGINE) $(E)/equivalence $(E)/synth/stages "$(ENGINE_RTL)" > $(E)/logs/equivalence.log 2>&1 \
+	  || { tail -20 $(E)/logs/equivalence.log; exit 1; })
 

@@ -1,5 +1,4 @@
-// Unit testbench of sdd_engine against the pass vectors of tests/cases/engine
-// Run from the repository root: verilator --binary --timing --assert -j 4 -Wno-fatal --Mdir build/engine_tb -f tests/engine/sdd_engine_tb.f && build/engine_tb/Vsdd_engine_tb (or poppy sim -f tests/engine/sdd_engine_tb.f --top sdd_engine_tb)
+// Unit testbench of sdd_engine against the pass vectors of tests/cases/engine (make test-engine)
 `timescale 1ns / 1ps
 
 module sdd_engine_tb;

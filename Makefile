@@ -89,17 +89,22 @@ test-engine:
 	$(VERILATE) --top-module sdd_engine_tb --Mdir $(BUILD)/engine_tb -f tests/engine/sdd_engine_tb.f > $(BUILD)/engine_tb/build.log 2>&1 \
 	  || { tail -20 $(BUILD)/engine_tb/build.log; exit 1; }
 	$(BUILD)/engine_tb/Vsdd_engine_tb | tee $(BUILD)/engine_tb/run.log | tail -3
-	@tail -1 $(BUILD)/engine_tb/run.log | grep -qx "BENCH PASS"
+	@grep -qx "BENCH PASS" $(BUILD)/engine_tb/run.log && ! grep -q "BENCH FAIL" $(BUILD)/engine_tb/run.log
 
 # Every run of the top-level testbench in the four-state simulator
 bench-simulator:
 	@mkdir -p $(BUILD)/simulator
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' '); \
-	  $(SIMULATE) -f tb/sdd_tb.f $(SIMULATE_CELLS) --top sdd_tb $$args +period_ns=0.740 > $(BUILD)/simulator/run.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $(BUILD)/simulator/run.log); \
-	  echo "$$args: $$last"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { tail -20 $(BUILD)/simulator/run.log; exit 1; }; \
+	  start=""; \
+	  case "$$args" in *rand+reset*) start=$$(echo "$$args" | sed -E 's/.*\+seed=([0-9]+).*/$(RANDOM_START)/');; esac; \
+	  $(SIMULATE) -f tb/sdd_tb.f $(SIMULATE_CELLS) --top sdd_tb $$start $$args +period_ns=0.740 > $(BUILD)/simulator/run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BUILD)/simulator/run.log && ! grep -q "BENCH FAIL" $(BUILD)/simulator/run.log; then \
+	    echo "$$args: BENCH PASS"; \
+	  else \
+	    echo "$$args: failed (exit $$status)"; tail -20 $(BUILD)/simulator/run.log; exit 1; \
+	  fi; \
 	done
 
 # Sign-off's function checks; each run gets its own folder

@@ -193,7 +193,9 @@ register file at every edge, so the engines leave reset with the values the
 registers show. A counter read that meets a main reset is acknowledged only
 after the reset has ended and STATUS shows it. It returns either a snapshot
 taken before the reset began or one taken after it ended (counters cleared,
-plus whatever they counted since).
+plus whatever they counted since). A read whose acknowledge falls within
+two ``clk`` cycles and three ``reg_clk`` cycles after ``rst_n`` falls can
+still complete before the reset is seen, with the old snapshot.
 
 Register reset. If ``reg_rst_n`` is first sampled low at ``reg_clk`` edge L,
 the register block clears at edge L+2. A transfer whose ``rp_ack`` was not

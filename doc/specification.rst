@@ -8,9 +8,6 @@ cycle, 1.5% above the lane's 1.3125. The top level is ``sdd_top``. The four
 decode engines are one hardened partition, ``sdd_engine``, placed four times
 (``u_engine0`` to ``u_engine3``).
 
-This file is the working specification. Sections marked *draft* are
-completed together with the RTL.
-
 Code and symbol mapping
 -----------------------
 
@@ -231,6 +228,36 @@ stage    step
 25       write data and address sampled by the macros (edge 25)
 ======== ===================================================================
 
+Sizes and outline
+-----------------
+
+The test-pattern count sets the engine's size. The first synthesis of the
+complete engine (SS libraries, 740 ps, registers kept) gave these counts:
+
+=================== ======= ========= ==========
+NUM_TEST_PATTERNS   cells   registers decoder
+=================== ======= ========= ==========
+24                  100,627 24,378    42,619
+16                  96,266  --        37,979
+8                   87,676  --        30,173
+=================== ======= ========= ==========
+
+The decoder's counts come from its own synthesis. A pattern costs only
+about 800 cells, because the recursion, the demapper, the delay lines that
+the fixed stage budget needs and the least-reliable search do not depend on
+it. Even at 8 the engine stays above the 70,000-cell estimate, so
+NUM_TEST_PATTERNS is 8, the value nearest to that estimate. It is well under
+the 110,000 cells that sign-off fits in one level, so it does not go below
+its range. The current RTL synthesizes to 85,602 cells with 22,424
+registers.
+
+The outline follows from the measured area at 61% utilization (cells, taps
+and macros over the core). At 8 patterns the cells take about 15,000 um2
+and the eight macros with their taps 12,590 um2. With about 500 um2 for the
+clock tree and hold buffers this gives a die of 317.0 x 147.42 um (core
+315.9 x 145.26 um), on the row and site grid. The first placement on it
+reads 60.0%.
+
 Top level
 ---------
 
@@ -273,6 +300,11 @@ collector's next expected number (``expect``, which reaches the west column
 two edges late). The second rule keeps every payload in flight within 512
 numbers of ``expect``, so the 9-bit numbers and the reorder memory never
 wrap onto a live entry.
+
+The second rule acts first. Under the 448 limit staging holds at most 48 of
+its 128 entries (the cycle model's overflow case, a 288-beat burst followed
+by back-to-back beats), so the first rule is a guard that no sequence at the
+ports reaches, and its drop path is not covered by a test.
 
 The spine carries each handed codeword through exactly two register stages,
 the distributor's output register and one in the middle of the spine, to
@@ -329,30 +361,31 @@ failures count at the release.
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 700 x 350 um. The data path runs west to east, and the two
-partition rows sit above and below the spine.
+The die is 734.02 x 365.04 um, derived from the partition's outline. The
+data path runs west to east, and the two partition rows sit above and below
+the spine.
 
-=================== ================== =============================================
-region              size (um)          contents
-=================== ================== =============================================
-input column        50 x 350, west     input register, gearbox, FIFO, staging macros
-                                       stacked on the west edge, distributor
-partitions          300 x 140, four    ``u_engine0`` NW, ``u_engine1`` SW,
-                                       ``u_engine2`` NE, ``u_engine3`` SE; south
-                                       ones mirrored (MX)
-spine               70 high, middle    spine stage 2 and return stage 1, register
-                                       block and its synchronizers near the middle
-channel             12 wide            between west and east partitions
-output column       38 x 350, east     return stage 2, collector, reorder macros,
-                                       pair FIFO and output register
-=================== ================== =============================================
+=================== ==================== =============================================
+region              size (um)            contents
+=================== ==================== =============================================
+input column        50 wide, west        input register, gearbox, FIFO, staging macros
+                                         stacked on the west edge, distributor
+partitions          317.0 x 147.42, four ``u_engine0`` NW, ``u_engine1`` SW,
+                                         ``u_engine2`` NE, ``u_engine3`` SE; south
+                                         ones mirrored (MX)
+spine               70.2 high, middle    spine stage 2 and return stage 1, register
+                                         block and its synchronizers near the middle
+channel             11.97 wide           between west and east partitions
+output column       38 wide, east        return stage 2, collector, reorder macros,
+                                         pair FIFO and output register
+=================== ==================== =============================================
 
-Widths add up to 50 + 300 + 12 + 300 + 38 = 700 um and heights to
-140 + 70 + 140 = 350 um. The four staging macros (33.25 x 46.8 um each)
-stack to 187 um in the input column and the two reorder macros
-(16.72 x 84 um) to 168 um in the output column, both centred on the spine.
-After the stepping's strip of 17.5 um the die is 332.5 um tall, so the
-pins on the west, south and east edges are placed below 332 um.
+The staging macros (33.25 x 46.8 um each) are flush with the west edge and
+the two reorder macros (16.72 x 84 um) with the east edge, both near the
+spine. The partitions came out taller than the plan's 140 um, so the die is
+365 um tall rather than 350 um. Pins on the west, south and east edges are
+still placed below 332 um, so that the stepping's strip off the north edge
+moves none of them. The stepping's outline is derived again at RTL freeze.
 
 The spine's longest forward hop, from the distributor to an east
 partition's pins, is about 600 um, which is why it has two stages. Both

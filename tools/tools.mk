@@ -30,3 +30,5 @@ FAILING_PATHS = tools/hooks/failing_paths.tcl
 # Simulation of a testbench file list in the four-state simulator
 SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/simulator
 SIMULATE_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# A random start state for the design under test; \1 is the seed
+RANDOM_START = --two-state=random:\1 --two-state-module sdd_top

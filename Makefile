@@ -130,3 +130,11 @@ ci: test-model test-engine bench-simulator bench-engine bench-top
 check-engine: place-engine
 	python3 scripts/check_targets.py --level engine --def $(E)/3_place.def --lef $(KIT_LEF) \
 	  --settings flow/engine/place.tcl flow/engine/congestion.tcl
+
+# Placement pictures for the README (doc/images, committed with this generator)
+PICTURE_LEF = $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_64x256.lef
+picture: place-engine place-top
+	python3 scripts/layout_picture.py --def $(E)/3_place.def --lef $(PICTURE_LEF) --out doc/images/sdd_engine_placed.png --width 640
+	python3 scripts/layout_picture.py --def $(T)/8_place.def --lef $(PICTURE_LEF) $(KIT)/lef/fakeram_256x128.lef \
+	  $(E)/abstract/sdd_engine.lef --out doc/images/sdd_top_placed.png

@@ -54,6 +54,10 @@ ENGINE_CFGS = [
 
 NOISY = {"sigma": 5.5, "burst_enter": 0.01, "burst_push": 16.0}
 
+# The streams are noisier than the lane, so that most codewords need the
+# recursion, the test patterns and the extrinsics to decode as the model does.
+STREAM_CHANNEL = {"sigma": 6.0, "burst_enter": 0.02, "burst_push": 16.0}
+
 
 def num_test_patterns():
     text = (ROOT / "rtl" / "sdd_pkg.sv").read_text()
@@ -129,7 +133,7 @@ def write_engine(patterns):
 
 
 def write_stream(folder, seed, cfg, patterns):
-    words = channel(seed, STREAM_BEATS * 3 // 2)
+    words = channel(seed, STREAM_BEATS * 3 // 2, **STREAM_CHANNEL)
     beats = beats_from_words([pack_channel(word["samples"], word["flags"]) for word in words])
     payloads = []
     stats = []

@@ -82,7 +82,7 @@ vectors:
 
 test-model:
 	python3 -m unittest discover -s model -t . -v 2>&1 | tail -4
-	python3 -m unittest tests.test_check_targets 2>&1 | tail -4
+	python3 -m unittest tests.test_check_targets tests.test_check_slack 2>&1 | tail -4
 
 test-engine:
 	@mkdir -p $(BUILD)/engine_tb
@@ -121,11 +121,19 @@ slack-engine: place-engine
 slack-top: place-top
 	python3 scripts/check_slack.py sdd_top $(T)/8_place.summary.txt
 
-# The continuous-integration run (the README's test command)
-ci: test-model test-engine bench-simulator bench-engine bench-top
-	$(MAKE) place-engine slack-engine check-engine early-engine equivalence-engine abstract-engine
-	$(MAKE) place-top slack-top check-top early-top
-	@echo "CI: every step passed"
+# The continuous-integration run (the README's test command). Each step stops the run on a
+# failure, so reaching the end means every step passed.
+CI_STEPS = test-model test-engine place-engine slack-engine check-engine equivalence-engine abstract-engine \
+           place-top slack-top check-top early-engine early-top bench-simulator bench-engine bench-top
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "CI: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "CI: every step passed"; \
+	echo "$$passed passed, 0 failed"
 
 check-engine: place-engine
 	python3 scripts/check_targets.py --level engine --def $(E)/3_place.def --lef $(KIT_LEF) \

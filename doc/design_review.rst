@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written.
+Each finding was worked as a concrete failing case, and the plan was fixed.
+Findings R12 onward came up while the specification was written. The last
+column names the testbench run, assertion or flow run that covers the
+finding; runs are the ``+test=`` names of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Staging in the main path: at 7 beats in 8 cycles a staged codeword
+       reaches a slot two cycles late, slots are lost, every codeword ends
+       up staged and the single-port banks need 102 accesses in 48 cycles.
+     - serious
+     - A four-entry in-order flop FIFO carries the lane. Staging only takes
+       codewords that find the FIFO full. The cycle model bounds the FIFO
+       at the admissible pattern and derives the burst allowance.
+     - Runs ``workload`` and ``latency`` (nothing staged, 1312.5 codewords per 1000 cycles) and ``burst``; the FIFO occupancy assertion in every run; the cycle model's exhaustive search.
+   * - R2
+     - Once one payload is parked, every later one finds the next expected
+       payload in memory and is parked too; output falls to 0.69 payloads a
+       cycle and the window wraps.
+     - serious
+     - Payloads within eight sequence numbers stay in flops. Reads are
+       issued two cycles early and win over writes. The backlog drains a
+       pair per cycle from both macros while arrivals wait in flops.
+     - Run ``burst`` (bursts of 18, 72 and 288 beats: order, no loss, recovery and staged latency against the allowance table).
+   * - R3
+     - The stage table gave D = 24, where a pass-2 write meets the pass-2
+       read of the slot eight later in the same bank.
+     - serious
+     - D = 25 at the macro edges, with F = 26. The RTL asserts D, F and the
+       bank rule.
+     - The pass-depth, pass-spacing and bank assertions in every run; the engine's unit test, where a write one edge early fired ``a_d_first``.
+   * - R4
+     - After an even number of writes the update toggle is back at 0, so a
+       main reset alone leaves the engines on defaults while the registers
+       show the written priors. A main reset during a counter read clears
+       the snapshot as it is sampled.
+     - serious
+     - The clk-side copy is reloaded whole when either reset ends. The
+       snapshot register has no reset, and a counter read is not
+       acknowledged while the main domain is in reset.
+     - Runs ``main_reset`` (two seeds), ``reg_reset``, ``both_resets``, ``sweep_main`` and ``sweep_reg``, from random start states.
+   * - R5
+     - rst_n released while beats arrive every cycle: if the first accepted
+       beat is a B beat, every codeword is framed 32 symbols off.
+     - serious
+     - The interface states the clk edge after rst_n rises at which the
+       first beat is accepted, and that beat starts a pair.
+     - Runs ``main_reset``, ``both_resets`` and ``sweep_main``, with beats in the last cycle of reset and the first after it.
+   * - R6
+     - The area estimate left 0.019 um2 for each non-flop cell, and the
+       stripped outline did not fit.
+     - serious
+     - Partitions about 300 x 140 um, die about 700 x 350 um, re-derived
+       from the first synthesis.
+     - Run ``engine-place`` (60.0% on the re-derived 317.0 x 147.42 um outline) and the target script (``make check-engine``).
+   * - R7
+     - With overtaking, two pairs complete in one cycle and a single pair
+       register loses one.
+     - serious
+     - In-order traffic brings at most one pair a cycle; a two-entry pair
+       FIFO covers bursts.
+     - Runs ``burst`` and ``overflow``.
+   * - R8
+     - Staged codewords were exempted from the latency bound although 81%
+       of codewords were staged at the lane's rate.
+     - minor
+     - The bound holds for every codeword at the admissible pattern.
+     - Runs ``latency`` (88 cycles at most) and the pair-latency check of every run at the admissible pattern.
+   * - R9
+     - A lone payload waits for its partner without bound.
+     - minor
+     - A payload leaves with its partner; latency is measured at the
+       admissible pattern and streams end on an even count.
+     - Run ``latency``; every run ends on an even codeword count and checks that nothing is left behind.
+   * - R10
+     - M5 is vertical and the macros block M1 to M4, so east-west wires
+       over the extrinsic columns have only M6.
+     - minor
+     - The crossing uses M6 and the strip beside the macros; only each
+       half's totals cross.
+     - The trial global route of run ``engine-place``: no overflow, the hottest edges over the extrinsic SRAMs on M6.
+   * - R11
+     - The lock allows 140,000 engine cells, but sign-off fits about
+       110,000 synthesized cells in one level.
+     - minor
+     - No change; the test-pattern count is set from the first synthesis.
+     - Run ``engine-synth``: 100,627 cells at 24 patterns, 87,676 at 8.
+   * - R12
+     - The two-state recursion written as a clamp-and-shift map equals the
+       max-log recursion only when t_nn + t_bb <= t_nb + t_bn. With other
+       priors the hardware and a true max-log decoder differ.
+     - minor
+     - The specification defines the clamp form as the function, exact for
+       every persistent burst model; the model and the RTL both follow it.
+     - The model's tests of the recursion against max-log and of map composition, and the engine's unit test with 200 random configurations.
+   * - R13
+     - A pass was said to fail when every pattern is invalid, but with two or
+       more patterns an odd-parity pattern is always valid, so the parity
+       failure flag and its counter would stay at 0.
+     - minor
+     - The flag marks a hard word with a detected double error (even parity,
+       nonzero syndrome).
+     - The model's ``test_parity_fail`` and ``test_two_patterns_always_valid``;
+       the engine's pass vectors.
+   * - R14
+     - The plan had the FIFO at most two entries at the lane's pattern; with
+       two entries written at one edge while one waits, it reaches three.
+     - minor
+     - No change to the four entries; the specification states three, and
+       the RTL asserts that the FIFO never holds four while no nine
+       consecutive beats have been accepted.
+     - The cycle model's exhaustive search; the assertion in every run.
+   * - R15
+     - Staging never fills: the 448-ahead reorder limit drops codewords first
+       (48 of 128 entries at most), so the staging-full drop path cannot be
+       reached from the ports.
+     - minor
+     - None in this revision; the specification says so, and the drop
+       counter counts the reorder-limit drops.
+     - Run ``overflow`` (830 dropped, 48 staged). The staging-full path itself
+       is not covered.
+   * - R16
+     - The engine came out at 85,602 cells even at 8 patterns, above the
+       70,000 estimate, so the partitions grew to 317.0 x 147.42 um and the
+       die to 734 x 365 um.
+     - minor
+     - NUM_TEST_PATTERNS is 8; the outline is derived from the measured
+       area; west, south and east pins stay below 332 um.
+     - Runs ``engine-synth``, ``engine-place`` and ``top-place``; the target
+       script.

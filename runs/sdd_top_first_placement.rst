@@ -20,16 +20,22 @@ keep-out. West, south and east pins are below 332 um.
 Results
 -------
 
-==================================== ===================
-figure                               run ``top-place``
-==================================== ===================
-own cells after synthesis            38,646 (12,380 registers)
-utilization (cells, taps, macros)    76.4%
-worst setup slack at SS (ps)         -0.6
-total negative slack (ps)            -1.1
-SLVT share of the top's cells        15%
-global-route overflow                0
-==================================== ===================
+==================================== ============== ==============
+figure                               working tree   5c4e373
+==================================== ============== ==============
+own cells after synthesis            38,646         39,077
+registers                            12,380         12,380
+utilization (cells, taps, macros)    76.4%          76.4%
+worst setup slack at SS (ps)         -0.6           -3.5
+total negative slack (ps)            -1.1           -12.7
+SLVT share of the top's cells        15%            not measured
+global-route overflow                0              not run
+==================================== ============== ==============
+
+The first column is the first placement, on a working tree with the
+engine's abstract of that time. The second is run ``top-place``, made
+again from a clean checkout of 5c4e373, where the top's RTL had its
+later timing changes and the engine's abstract its TT view.
 
 The worst path ran from a staging SRAM's read data
 (``u_staging.g_bank[0].u_high.u_macro/rd_out``) to

@@ -26,16 +26,17 @@ not been done, so the design is **not signed off**. Open items stand in
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | `bench` (workload run) | COMMIT |
-| Latency at the admissible pattern | at most 100 cycles | 88 | `bench` (latency runs) | COMMIT |
-| Engine setup slack at placement, SS, 740 ps | no worse than -37 ps | -10.1 ps (TNS -25.3 ps) | `engine-place` | COMMIT |
-| Top setup slack at placement, SS, 740 ps | no worse than -37 ps | -0.6 ps (TNS -1.1 ps) | `top-place` | COMMIT |
-| Engine cells (synthesis) | about 70,000, at most 140,000 | 85,602 at NUM_TEST_PATTERNS 8 | `engine-synth` | COMMIT |
-| Top-level own cells (synthesis) | about 30,000, at most 60,000 | 38,646 | `top-place` | COMMIT |
-| Partition utilization | 61% | 60.0% | `engine-place` | COMMIT |
-| Top-level channels | at most 12 um | 11.97 um | `top-place` | COMMIT |
-| SLVT share | at most 35% | 5 to 7% (engine), 15% (top) | `engine-place`, `top-place` | COMMIT |
-| Mutants caught | 26 of 30, and 14 of 20 in control | MUTANTS | `bench` | COMMIT |
+| Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | `bench` (workload run) | 5c4e373 |
+| Latency at the admissible pattern | at most 100 cycles | 88 | `bench` (latency runs) | 5c4e373 |
+| Engine setup slack at placement, SS, 740 ps | no worse than -37 ps | -10.1 ps (TNS -25.3 ps) | `engine-place` | 5c4e373 |
+| Top setup slack at placement, SS, 740 ps | no worse than -37 ps | -3.5 ps (TNS -12.7 ps) | `top-place` | 5c4e373 |
+| Engine cells (synthesis) | about 70,000, at most 140,000 | 85,602 at NUM_TEST_PATTERNS 8 | `engine-synth` | 5c4e373 |
+| Top-level own cells (synthesis) | about 30,000, at most 60,000 | 39,077 | `top-place` | 5c4e373 |
+| Partition utilization | 61% | 60.0% | `engine-place` | 5c4e373 |
+| Top-level channels | at most 12 um | 11.97 um | `top-place` | 5c4e373 |
+| SLVT share | at most 35% | 5 to 7% (engine), 15% (top) | `engine-place`, `top-place` | 5c4e373 |
+| Mutants caught, all modules | 26 of 30 | 21 of 30 (top), 23 of 30 (engine) | `bench` | 5c4e373 |
+| Mutants caught, control logic | 14 of 20 | met at both levels | `bench` | 5c4e373 |
 | Setup and hold after routing, IR drop, DRC, LVS | as locked | not run yet | | |
 
 Runs are recorded in `runs/README.rst`, with a short record for each run

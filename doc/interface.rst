@@ -121,7 +121,7 @@ addresses read 0):
 ====== ============ ====== ============ ===========================================
 offset name         access reset        fields
 ====== ============ ====== ============ ===========================================
-0x0000 ID           RO     0x5DD0_1801  [31:16] 0x5DD0, [15:8] NUM_TEST_PATTERNS,
+0x0000 ID           RO     0x5DD0_0801  [31:16] 0x5DD0, [15:8] NUM_TEST_PATTERNS,
                                         [7:0] revision 1
 0x0004 STATUS       RO     --           [0] main domain in reset
 0x0010 TRANS        RW     0x0005_1350  [2:0] t_nn, [6:4] t_nb, [10:8] t_bn,

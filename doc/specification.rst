@@ -211,6 +211,25 @@ Memories. Channel and extrinsic memories are two banks of two fakeram7_64x256
 macros each (512-bit words). The bank is ``n mod 2`` and the address
 ``n[6:1]``. Per-slot valid bits live in flops.
 
+Bank use. Every edge belongs to one of three kinds, counted from the
+admission edge A of slot ``n``. The table lists every macro access at each
+kind; a bank is ``slot mod 2``.
+
+============ ========================================= ==========================================
+edge         channel memory                            extrinsic memory
+============ ========================================= ==========================================
+A            none                                      write, pass 2 of slot ``n-17``
+A + 1        write slot ``n``; read slot ``n-17``      write, pass 1 of slot ``n-8``; read slot
+             (pass 3)                                  ``n-17`` (pass 3)
+A + 2        read slot ``n-8`` (pass 2)                read slot ``n-8`` (pass 2)
+============ ========================================= ==========================================
+
+Slots ``n`` and ``n-8`` share a bank, and ``n-17`` uses the other one, so
+no bank sees two accesses at one edge. At D = 24 the pass-2 write of slot
+``m`` would fall on the edge of the pass-2 read of slot ``m+8``, in the same
+bank. At D = 26 the pass-1 write of slot ``n`` would fall on its own pass-2
+read. So with F = 26, D = 25 is the only depth free of conflicts.
+
 Stage budget (a first plan, balanced in the RTL; D and F are asserted):
 
 ======== ===================================================================

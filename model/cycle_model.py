@@ -436,25 +436,25 @@ def _copy_input(side):
     return child
 
 
-def burst_run(lead, burst, idle, tail, start=0.0):
+def burst_run(warmup, burst, idle, tail, start=0.0):
     """Lane pattern, then burst back-to-back beats, idle cycles and the lane
     pattern again. Returns the finished Top."""
-    pattern = lane_pattern(lead, start)
+    pattern = lane_pattern(warmup, start)
     pattern += [1] * burst + [0] * idle
     pattern += lane_pattern(tail, start)
     top = Top()
     top.run(pattern)
-    top.burst_end = lead + burst
-    top.idle_end = lead + burst + idle
+    top.burst_end = warmup + burst
+    top.idle_end = warmup + burst + idle
     return top
 
 
-def allowance_case(burst, idle, starts=8, lead=400, tail=700):
+def allowance_case(burst, idle, starts=8, warmup=400, tail=700):
     """Worst figures of a burst over several pattern phases, or None when a
     codeword is lost, order breaks or the latency bound fails after the gap."""
     worst = {"staged": 0, "memory": 0, "hold": 0, "recovery": 0, "staged_latency": 0}
     for index in range(starts):
-        top = burst_run(lead, burst, idle, tail, index / starts)
+        top = burst_run(warmup, burst, idle, tail, index / starts)
         if top.input.dropped:
             return None
         if top.delivered != list(range(len(top.delivered))):

@@ -17,7 +17,7 @@ engine-place       5c4e373            placement    -10.1          -25.3      not
 engine-route-trial 5c497d3, tree      global route -60.1          -636       not run 0        --    27,538 (60.0%)        95,013 placed     sdd_engine_first_placement
 top-place          5c4e373            placement    -3.5           -12.7      not run 0        --    204,638 (76.4%)       39,077 own        sdd_top_first_placement
 mutants-lane       c59c6ce            bench        --             --         --      --       --    --                    --                mutants_first
-bench              5c4e373            bench        --             --         --      --       --    --                    --                mutants_first
+bench              63d323f            bench        --             --         --      --       --    --                    --                mutants_first
 ================== ================== ============ ============== ========== ======= ======== ===== ===================== ================= ==============================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -25,6 +25,6 @@ with the engine's RTL as committed later; the runs marked "before 5c497d3" were 
 engine's RTL was first committed, at NUM_TEST_PATTERNS 24. Run ``bench`` is
 sign-off's lock, design, bench and mutant checks: 1312.5 codewords per 1000
 cycles, a latency of 88 cycles, and 21 of 30 mutants caught at the top level
-and 23 of 30 at the engine level (the bar is 26). The rows at 5c4e373 were
-run again from a clean checkout of that commit; the top's slack there was
+and 23 of 30 at the engine level (the bar is 26). The rows at 5c4e373 and 63d323f were
+run again from clean checkouts of those commits; the top's slack there was
 -3.5 ps, against -0.6 ps on the working tree of its first placement.

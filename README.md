@@ -34,9 +34,9 @@ not been done, so the design is **not signed off**. Open items stand in
 | Top-level own cells (synthesis) | about 30,000, at most 60,000 | 39,077 | `top-place` | 5c4e373 |
 | Partition utilization | 61% | 60.0% | `engine-place` | 5c4e373 |
 | Top-level channels | at most 12 um | 11.97 um | `top-place` | 5c4e373 |
-| SLVT share | at most 35% | 5 to 7% (engine), 15% (top) | `engine-place`, `top-place` | 5c4e373 |
-| Mutants caught, all modules | 26 of 30 | 21 of 30 (top), 23 of 30 (engine) | `bench` | 5c4e373 |
-| Mutants caught, control logic | 14 of 20 | met at both levels | `bench` | 5c4e373 |
+| SLVT share | at most 35% | 6.5% (engine); 15% (top, first placement on a working tree) | `engine-place`, `top-place` | 5c4e373 |
+| Mutants caught, all modules | 26 of 30 | 21 of 30 (top), 23 of 30 (engine) | `bench` | 63d323f |
+| Mutants caught, control logic | 14 of 20 | met at both levels | `bench` | 63d323f |
 | Setup and hold after routing, IR drop, DRC, LVS | as locked | not run yet | | |
 
 Runs are recorded in `runs/README.rst`, with a short record for each run

@@ -9,7 +9,8 @@ SYNTHESIZE = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
              gatesyn tools/synth.tcl
 
 # Place and route; the stage script is the last word
-LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+ROUTED_REPAIR = tools/hooks/routed_repair.tcl
+LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) laypnr -exit -no_splash -threads $(THREADS)
 
 # Equivalence of a level: every clock of the level, scan held off
 EQCHECK_WALL ?= 3600
@@ -29,6 +30,10 @@ FAILING_PATHS = tools/hooks/failing_paths.tcl
 
 # Simulation of a testbench file list in the four-state simulator
 SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/simulator
+# Netlist simulation with the kit's cell models, specify paths and timing checks off
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
+# Four-state reset check
+SIMULATE_XCHECK = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/xcheck/cache
 SIMULATE_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # A random start state for the design under test; \1 is the seed
 RANDOM_START = --two-state=random:\1 --two-state-module sdd_top

@@ -22,6 +22,7 @@ kit_lib = $(foreach vt,$(VTS),\
             $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
             $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
           $(KIT_LIB_DIR)/fakeram7_64x256.lib
+KIT_GDS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LIB_SS = $(call kit_lib,SS)
 KIT_LIB_TT = $(call kit_lib,TT)
 KIT_LIB_FF = $(call kit_lib,FF)
@@ -32,6 +33,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* \
            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 include tools/tools.mk
+
+# GDS from a routed DEF, with the cells' own layouts
+STREAM = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def2gds.py -rd tech=$(KIT)/KLayout/asap7.lyt
 
 # Runs a stage unless its signature (tool versions, command and the content of its inputs)
 # equals the one recorded when it last ran. Dates are not trusted: the build folder may come
@@ -69,6 +73,8 @@ help:
 # Levels
 include flow/engine/engine.mk
 -include flow/top/top.mk
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 # Model, vectors and own tests
 VERILATE = verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
@@ -82,7 +88,7 @@ vectors:
 
 test-model:
 	python3 -m unittest discover -s model -t . -v 2>&1 | tail -4
-	python3 -m unittest tests.test_check_targets tests.test_check_slack 2>&1 | tail -4
+	python3 -m unittest tests.test_check_targets tests.test_check_slack tests.test_check_flat_timing 2>&1 | tail -4
 
 test-engine:
 	@mkdir -p $(BUILD)/engine_tb
@@ -115,16 +121,18 @@ bench-engine:
 bench-top:
 	signoff run signoff/sdd_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/sdd_top.function
 
-slack-engine: place-engine
-	python3 scripts/check_slack.py sdd_engine $(E)/reports/3_place_slack.txt
+# Slack of the routed levels on their own extraction
+slack-engine: final-engine
+	python3 scripts/check_slack.py route_sdd_engine $(E)/reports/6_final_slack.txt
 
-slack-top: place-top
-	python3 scripts/check_slack.py sdd_top $(T)/8_place.summary.txt
+slack-top: final-top
+	python3 scripts/check_slack.py route_sdd_top $(T)/reports/6_final_slack.txt
 
 # The continuous-integration run (the README's test command). Each step stops the run on a
 # failure, so reaching the end means every step passed.
-CI_STEPS = test-model test-engine place-engine slack-engine check-engine equivalence-engine abstract-engine \
-           place-top slack-top check-top early-engine early-top bench-simulator bench-engine bench-top
+CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
+           final-top slack-top check-top scan-shift-top flat-timing gds-top early-engine early-top \
+           bench-simulator xcheck bench-engine bench-top
 ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \
@@ -135,9 +143,10 @@ ci:
 	echo "CI: every step passed"; \
 	echo "$$passed passed, 0 failed"
 
-check-engine: place-engine
-	python3 scripts/check_targets.py --level engine --def $(E)/3_place.def --lef $(KIT_LEF) \
-	  --settings flow/engine/place.tcl flow/engine/congestion.tcl
+# Floorplan, layer, threshold and scan targets of the routed levels
+check-engine: final-engine
+	python3 scripts/check_targets.py --level engine --def $(E)/6_final.def --lef $(KIT_LEF) \
+	  --settings flow/engine/place.tcl flow/engine/engine.mk
 
 # Placement pictures for the README (doc/images, committed with this generator)
 PICTURE_LEF = $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

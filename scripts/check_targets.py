@@ -15,6 +15,8 @@ TARGETS = {
     "top": {"top_layer": "M7", "halo_um": 1.08, "kept_top_um": 332.0, "channel_um": 12.0},
     "engine": {"top_layer": "M6", "halo_um": 2.0, "utilization_pct": 61.0, "tolerance_pct": 3.0},
 }
+FILL = re.compile(r"^(FILLER|DECAP)\w*_ASAP7")
+SLVT_PCT = 35.0
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7")
@@ -198,7 +200,7 @@ def check_utilization(report, level, design, masters):
                       if "CORE" in masters[component["master"]][2])
     core = (core[0], core[1], core[2], core[3] + site_height)
     area = sum(masters[component["master"]][0] * masters[component["master"]][1]
-               for component in design["components"].values())
+               for component in design["components"].values() if not FILL.match(component["master"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
     detail = f"{percent:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core (cells, taps and macros)"
@@ -346,8 +348,10 @@ def check_layers(report, level, design, layers, settings):
         raise CannotRun(f"the technology LEF has no layer {limit}")
     found = []
     for path in settings:
-        for match in re.finditer(r"set_routing_layers\b([^\n]*)", Path(path).read_text()):
+        text = Path(path).read_text()
+        for match in re.finditer(r"set_routing_layers\b([^\n]*)", text):
             found += re.findall(r"-(?:signal|clock)\s+(\w+)-(\w+)", match[1])
+        found += re.findall(r"\b(?:SIGNAL|CLOCK)_LAYERS=(\w+)-(\w+)", text)
     if not found:
         report.item("layers/settings", False, "no set_routing_layers -signal in the settings given")
     else:
@@ -359,6 +363,17 @@ def check_layers(report, level, design, layers, settings):
             used |= {shape[0] for shape in pin["shapes"]}
     above = sorted(layer for layer in used if rank.get(layer, 99) > rank[limit])
     report.item("layers/layout", not above, f"signal wires and pins on {sorted(used)}, at most {limit}" if not above else f"above {limit}: {above}")
+
+
+def check_threshold(report, design, masters):
+    cells = [component["master"] for component in design["components"].values()
+             if "CORE" in masters[component["master"]][2] and not FILL.match(component["master"])]
+    if not cells:
+        raise CannotRun("the DEF has no standard cells")
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    percent = 100.0 * slvt / len(cells)
+    report.item("threshold/slvt", percent <= SLVT_PCT,
+                f"{slvt} of {len(cells)} cells SLVT ({percent:.1f}%), at most {SLVT_PCT:.0f}%")
 
 
 def check_scan(report, level, design, masters):
@@ -432,6 +447,7 @@ def main():
         check_macros(report, arguments.level, design, masters)
         check_pins(report, arguments.level, design)
         check_layers(report, arguments.level, design, layers, arguments.settings)
+        check_threshold(report, design, masters)
         check_scan(report, arguments.level, design, masters)
     except (CannotRun, OSError, ValueError, IndexError, KeyError) as error:
         print(f"ERROR {type(error).__name__}: {error}")

@@ -15,7 +15,7 @@ KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "a
 def check(def_file, level="top"):
     command = [sys.executable, str(ROOT / "scripts" / "check_targets.py"), "--level", level, "--def", str(def_file),
                "--lef", str(KIT_LEF / "asap7_tech_1x_201209.lef"), str(KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
-               str(CASES / "sdd_engine.lef"),
+               str(KIT_LEF / "asap7sc7p5t_28_SL_1x_220121a.lef"), str(CASES / "sdd_engine.lef"),
                "--settings", str(ROOT / "flow" / "top" / "global_place.tcl")]
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -29,6 +29,16 @@ class BrokenTopTest(unittest.TestCase):
                      "pins/heights", "layers/layout", "scan/flops", "scan/chains"):
             self.assertIn(f"MISS  {item}:", result.stdout)
         self.assertIn("not stitched", result.stdout)
+
+    def test_slvt_share_over_the_limit(self):
+        text = (CASES / "broken_top.def").read_text()
+        self.assertIn("PASS  threshold/slvt:", check(CASES / "broken_top.def").stdout)
+        with tempfile.TemporaryDirectory() as folder:
+            fast = Path(folder) / "slvt.def"
+            fast.write_text(text.replace("_ASAP7_75t_R ", "_ASAP7_75t_SL "))
+            result = check(fast)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("MISS  threshold/slvt:", result.stdout)
 
     def test_unparsed_line_cannot_run(self):
         text = (CASES / "broken_top.def").read_text().replace("DIEAREA", "DIEAREA ( 0 0 ) ( 1 1 ) ;\nBOGUS", 1)

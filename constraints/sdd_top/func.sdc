@@ -49,18 +49,22 @@ set_output_delay {*}$register_reference -min 0 $register_outputs
 
 # Resets and test controls
 # rst_n and reg_rst_n are asserted asynchronously and released through a synchronizer in
-# their own domain. The tester holds scan_en and the scan ports still in functional
-# operation. Each gets a bound of one period of the clock it serves and no hold check.
-# Chains 0 to 35 are on clk and chain 36 on reg_clk.
-set main_static {rst_n scan_en}
+# their own domain, so each gets a bound of one period of the clock it serves and no hold
+# check. The tester holds scan_en and the scan ports still in functional operation. They
+# get no hold check and the 2 ns bound of shift, which the engines' chain ends need because
+# their own clock tree is already 0.3 ns of it. Chains 0 to 35 are on clk and chain 36 on
+# reg_clk.
+set main_scan_inputs {scan_en}
 set main_scan_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
-  lappend main_static "scan_in\[$chain\]"
+  lappend main_scan_inputs "scan_in\[$chain\]"
   lappend main_scan_outputs "scan_out\[$chain\]"
 }
-set_max_delay 740 -ignore_clock_latency -from [get_ports $main_static]
-set_false_path -hold -from [get_ports $main_static]
-set_max_delay 740 -ignore_clock_latency -to [get_ports $main_scan_outputs]
+set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports $main_scan_inputs]
+set_false_path -hold -from [get_ports $main_scan_inputs]
+set_max_delay 2000 -ignore_clock_latency -to [get_ports $main_scan_outputs]
 set_false_path -hold -to [get_ports $main_scan_outputs]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {reg_rst_n scan_in[36]}]
 set_false_path -hold -from [get_ports {reg_rst_n scan_in[36]}]

@@ -52,31 +52,71 @@ congestion-engine: place-engine
 early-engine: place-engine
 	signoff run signoff/$(ENGINE).toml --early $(E)/3_place.def
 
-# Abstract of the placed engine for the top level: LEF, and Liberty views for SS, FF and TT,
-# each written in a session of its own from the constraints without the port driver.
-abstract-engine: place-engine
+# Abstract of the routed engine for the top level: LEF, and Liberty views for SS, FF and TT,
+# each written in a session of its own from the constraints without the port driver
+engine_abstract = $(call engine_layout,engine/abstract.tcl,6_final.odb,abstract/$(1).odb,\
+                  CLOCK_TREE_BUILT=1 ABSTRACT_CORNER=$(1) ABSTRACT_SPEF=$(E)/6_final.spef KIT_LIB="$(2)")
+
+abstract-engine: final-engine
 	@mkdir -p $(E)/abstract
-	$(call stage,$(E)/abstract/ss.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
-	  $(E)/abstract/$(ENGINE).lef $(E)/abstract/$(ENGINE)_ss.lib,\
-	  $(call engine_layout,engine/abstract.tcl,3_place.odb,abstract/ss.odb,ABSTRACT_CORNER=ss))
-	$(call stage,$(E)/abstract/ff.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
-	  $(E)/abstract/$(ENGINE)_ff.lib,\
-	  $(call engine_layout,engine/abstract.tcl,3_place.odb,abstract/ff.odb,ABSTRACT_CORNER=ff KIT_LIB="$(KIT_LIB_FF)"))
-	$(call stage,$(E)/abstract/tt.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
-	  $(E)/abstract/$(ENGINE)_tt.lib,\
-	  $(call engine_layout,engine/abstract.tcl,3_place.odb,abstract/tt.odb,ABSTRACT_CORNER=tt KIT_LIB="$(KIT_LIB_TT)"))
+	$(call stage,$(E)/abstract/ss.stamp,$(E)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(E)/abstract/$(ENGINE).lef $(E)/abstract/$(ENGINE)_ss.lib,$(call engine_abstract,ss,$(KIT_LIB_SS)))
+	$(call stage,$(E)/abstract/ff.stamp,$(E)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(E)/abstract/$(ENGINE)_ff.lib,$(call engine_abstract,ff,$(KIT_LIB_FF)))
+	$(call stage,$(E)/abstract/tt.stamp,$(E)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(E)/abstract/$(ENGINE)_tt.lib,$(call engine_abstract,tt,$(KIT_LIB_TT)))
 	@ls -l $(E)/abstract/*.lef $(E)/abstract/*.lib
 
-# The placed netlist against the RTL, in functional mode: scan_en held low, scan_out left out
-netlist-engine: place-engine
-	$(call stage,$(E)/3_place_netlist.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/common/netlist.tcl,\
-	  $(E)/3_place.v $(E)/equivalence/in/net.v,\
-	  $(call engine_layout,common/netlist.tcl,3_place.odb,3_place_netlist.odb,\
-	  NETLIST_OUT=$(E)/3_place.v FUNCTIONAL_OUT=$(E)/equivalence/in/net.v SCAN_OUTPUTS="scan_out*"))
+# The routed netlist against the RTL, in functional mode: scan_en held low, scan_out left out
+netlist-engine: final-engine
+	$(call stage,$(E)/6_final_netlist.stamp,$(E)/6_final.stamp $(ENGINE_LOAD) flow/common/netlist.tcl,\
+	  $(E)/equivalence/in/net.v,\
+	  $(call engine_layout,common/netlist.tcl,6_final.odb,6_final_netlist.odb,\
+	  NETLIST_OUT=$(E)/6_final_netlist.v FUNCTIONAL_OUT=$(E)/equivalence/in/net.v SCAN_OUTPUTS="scan_out*"))
 
 equivalence-engine: netlist-engine
-	$(call stage,$(E)/equivalence/equivalence.stamp,$(E)/3_place_netlist.stamp $(ENGINE_RTL) $(EQUIVALENCE_SCRIPT),\
+	$(call stage,$(E)/equivalence/equivalence.stamp,$(E)/6_final_netlist.stamp $(ENGINE_RTL) $(EQUIVALENCE_SCRIPT),\
 	  $(E)/equivalence/report.json,\
 	  $(EQUIVALENCE) $(ENGINE) $(E)/equivalence $(E)/synth/stages "$(ENGINE_RTL)" > $(E)/logs/equivalence.log 2>&1 \
 	  || { tail -20 $(E)/logs/equivalence.log; exit 1; })
 
+
+# Clock tree and routing, repaired at the slow and fast corners together
+ENGINE_CORNERS := KIT_LIB_FAST="$(KIT_LIB_FF)" HOLD_MARGIN=10
+ENGINE_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+              CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 \
+              SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60
+ENGINE_ROUTED := $(ENGINE_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25
+
+.PHONY: cts-engine groute-engine route-engine eco-engine final-engine gds-engine
+
+cts-engine: place-engine
+	$(call stage,$(E)/4_cts.stamp,$(E)/3_place.stamp $(ENGINE_LOAD) flow/common/clock_tree.tcl flow/common/cts.tcl,\
+	  $(E)/4_cts.odb,$(call engine_layout,common/cts.tcl,3_place.odb,4_cts.odb,$(ENGINE_CORNERS) $(ENGINE_CTS)))
+	@grep -h "^4_cts" $(E)/logs/4_cts.log || true
+
+groute-engine: cts-engine
+	$(call stage,$(E)/5_1_groute.stamp,$(E)/4_cts.stamp $(ENGINE_LOAD) flow/common/groute.tcl,\
+	  $(E)/5_1_groute.odb,$(call engine_layout,common/groute.tcl,4_cts.odb,5_1_groute.odb,$(ENGINE_ROUTED)))
+	@grep -h "^5_1_groute" $(E)/logs/5_1_groute.log || true
+
+route-engine: groute-engine
+	$(call stage,$(E)/5_2_route.stamp,$(E)/5_1_groute.stamp $(ENGINE_LOAD) flow/common/droute.tcl,\
+	  $(E)/5_2_route.odb,$(call engine_layout,common/droute.tcl,5_1_groute.odb,5_2_route.odb,$(ENGINE_ROUTED)))
+	@grep -h "DRT-0199\|violations" $(E)/logs/5_2_route.log | tail -3 || true
+
+eco-engine: route-engine
+	$(call stage,$(E)/5_3_eco.stamp,$(E)/5_2_route.stamp $(ENGINE_LOAD) flow/common/eco.tcl $(ROUTED_REPAIR),\
+	  $(E)/5_3_eco.odb,$(call engine_layout,common/eco.tcl,5_2_route.odb,5_3_eco.odb,$(ENGINE_ROUTED) ECO_HOLD_MARGIN=5))
+
+final-engine: eco-engine
+	$(call stage,$(E)/6_final.stamp,$(E)/5_3_eco.stamp $(ENGINE_LOAD) flow/common/final.tcl,\
+	  $(E)/6_final.def $(E)/6_final.v $(E)/6_final.spef,\
+	  $(call engine_layout,common/final.tcl,5_3_eco.odb,6_final.odb,$(ENGINE_ROUTED)))
+	@grep -h "^6_final" $(E)/logs/6_final.log || true
+
+gds-engine: final-engine
+	$(call stage,$(E)/6_gds.stamp,$(E)/6_final.stamp scripts/def2gds.py,$(E)/6_final.gds,\
+	  $(STREAM) -rd def=$(E)/6_final.def -rd out=$(E)/6_final.gds -rd lefs="$(KIT_LEF)" \
+	  -rd gds="$(KIT_GDS)" -rd abstract="fakeram7_64x256" > $(E)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(E)/logs/6_gds.log; exit 1; })

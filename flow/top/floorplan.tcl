@@ -36,12 +36,13 @@ source $::env(KIT)/openRoad/make_tracks.tcl
 
 # Partitions
 # The south row is mirrored about the x axis so that every partition has its pins on the
-# edge that faces the spine, in the same order.
+# edge that faces the spine, in the same order. place_macro moves each macro by up to a few
+# tens of nanometres so that its pins sit on the top's tracks, which the router needs.
 set north_y [expr {$partition_height + $spine_height}]
-place_macro -macro_name u_engine0 -location [list $west_x $north_y] -orientation R0 -exact
-place_macro -macro_name u_engine1 -location [list $west_x 0] -orientation MX -exact
-place_macro -macro_name u_engine2 -location [list $east_x $north_y] -orientation R0 -exact
-place_macro -macro_name u_engine3 -location [list $east_x 0] -orientation MX -exact
+place_macro -macro_name u_engine0 -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_engine1 -location [list $west_x 0] -orientation MX
+place_macro -macro_name u_engine2 -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name u_engine3 -location [list $east_x 0] -orientation MX
 
 # Macros of one kind, in the order of their names
 proc macros_of {master_name} {
@@ -56,16 +57,18 @@ proc macros_of {master_name} {
 
 # Staging macros
 # Stacked on the west edge, two at each end of the column, mirrored so that their pin
-# walls face the gearbox.
+# walls face the gearbox. Four rows between the two of a pair keep the pins at their
+# facing corners apart, which the router cannot reach where the macros abut.
 set staging [macros_of fakeram7_64x256]
 set staging_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x256] getHeight]]
+set staging_gap [expr {4 * $row_height}]
 set staging_y [list \
   [expr {$die_height - $staging_height}] \
-  [expr {$die_height - 2 * $staging_height}] \
-  $staging_height \
+  [expr {$die_height - 2 * $staging_height - $staging_gap}] \
+  [expr {$staging_height + $staging_gap}] \
   0]
 foreach name $staging y $staging_y {
-  place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
+  place_macro -macro_name $name -location [list 0 $y] -orientation MY
 }
 
 # Reorder macros
@@ -76,7 +79,7 @@ set reorder_x [grid_down [expr {$die_width - [ord::dbu_to_microns [$reorder_mast
 set reorder_height [ord::dbu_to_microns [$reorder_master getHeight]]
 set reorder_y [list $north_y [expr {$partition_height - $reorder_height}]]
 foreach name $reorder y $reorder_y {
-  place_macro -macro_name $name -location [list $reorder_x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $reorder_x $y] -orientation R0
 }
 
 foreach inst [[ord::get_db_block] getInsts] {

@@ -2,9 +2,10 @@
 source $::env(FLOW_DIR)/common/load.tcl
 
 # Channel between the west and east partitions
+# Pins keep half a micron from the partitions' corners, where the router cannot reach them.
 set block [ord::get_db_block]
-set channel_left [ord::dbu_to_microns [[[$block findInst u_engine0] getBBox] xMax]]
-set channel_right [ord::dbu_to_microns [[[$block findInst u_engine2] getBBox] xMin]]
+set channel_left [expr {[ord::dbu_to_microns [[[$block findInst u_engine0] getBBox] xMax]] + 0.5}]
+set channel_right [expr {[ord::dbu_to_microns [[[$block findInst u_engine2] getBBox] xMin]] - 0.5}]
 
 # West, south and east pins stay below 332 um, so that they keep their places when the
 # next stepping cuts 17.5 um off the north edge.

@@ -20,7 +20,7 @@ TOP_LEF = $(KIT_LEF) $(KIT)/lef/fakeram_256x128.lef $(ENGINE_LEF)
 TOP_LIB_SS = $(KIT_LIB_SS) $(KIT_LIB_DIR)/fakeram_256x128.lib $(ENGINE_LIB_SS)
 
 top_layout = $(call layout_env,$(TOP)) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
-             NETLIST=$(T)/synth/synth.v FLOW_SDC=$(TOP_SDC) STAGE_IN=$(T)/$(2) STAGE_OUT=$(T)/$(3) \
+             NETLIST=$(T)/synth/synth.v FLOW_SDC=$(TOP_SDC) STAGE_IN=$(T)/$(2) STAGE_OUT=$(T)/$(3) $(4) \
              $(LAYOUT) flow/top/$(1) > $(T)/logs/$(basename $(3)).log 2>&1 \
              || { tail -20 $(T)/logs/$(basename $(3)).log; exit 1; }
 
@@ -75,6 +75,70 @@ place-top: repair-top
 early-top: place-top
 	signoff run signoff/$(TOP).toml --early $(T)/8_place.def
 
-check-top: place-top
-	python3 scripts/check_targets.py --level top --def $(T)/8_place.def --lef $(TOP_LEF) \
-	  --settings flow/top/global_place.tcl flow/top/repair.tcl flow/top/detail_place.tcl
+check-top: final-top
+	python3 scripts/check_targets.py --level top --def $(T)/6_final.def --lef $(TOP_LEF) \
+	  --settings flow/top/global_place.tcl flow/top/repair.tcl flow/top/detail_place.tcl flow/top/top.mk
+
+# Clock tree and routing, repaired at the slow and fast corners together. The partitions are
+# clock sinks whose insertion delay comes from their Liberty views.
+TOP_LIB_FF = $(KIT_LIB_FF) $(KIT_LIB_DIR)/fakeram_256x128.lib $(ENGINE_LIB_FF)
+TOP_CORNERS := KIT_LIB_FAST="$(TOP_LIB_FF)" HOLD_MARGIN=10
+TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+           CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60
+TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.2
+TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(ENGINE_LIB_FF)
+
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top
+
+cts-top: place-top
+	$(call stage,$(T)/9_cts.stamp,$(T)/8_place.stamp $(TOP_ROUTE_INPUTS) flow/common/clock_tree.tcl flow/common/cts.tcl,\
+	  $(T)/9_cts.odb,$(call top_layout,../common/cts.tcl,8_place.odb,9_cts.odb,$(TOP_CORNERS) $(TOP_CTS)))
+	@grep -h "^4_cts" $(T)/logs/9_cts.log || true
+
+groute-top: cts-top
+	$(call stage,$(T)/10_groute.stamp,$(T)/9_cts.stamp $(TOP_ROUTE_INPUTS) flow/common/groute.tcl,\
+	  $(T)/10_groute.odb,$(call top_layout,../common/groute.tcl,9_cts.odb,10_groute.odb,$(TOP_ROUTED)))
+	@grep -h "^5_1_groute" $(T)/logs/10_groute.log || true
+
+route-top: groute-top
+	$(call stage,$(T)/11_route.stamp,$(T)/10_groute.stamp $(TOP_ROUTE_INPUTS) flow/common/droute.tcl,\
+	  $(T)/11_route.odb,$(call top_layout,../common/droute.tcl,10_groute.odb,11_route.odb,$(TOP_ROUTED)))
+	@grep -h "DRT-0199" $(T)/logs/11_route.log | tail -1 || true
+
+eco-top: route-top
+	$(call stage,$(T)/12_eco.stamp,$(T)/11_route.stamp $(TOP_ROUTE_INPUTS) flow/common/eco.tcl $(ROUTED_REPAIR),\
+	  $(T)/12_eco.odb,$(call top_layout,../common/eco.tcl,11_route.odb,12_eco.odb,$(TOP_ROUTED) ECO_HOLD_MARGIN=5))
+
+final-top: eco-top
+	$(call stage,$(T)/6_final.stamp,$(T)/12_eco.stamp $(TOP_ROUTE_INPUTS) flow/common/final.tcl,\
+	  $(T)/6_final.def $(T)/6_final.v $(T)/6_final.spef,\
+	  $(call top_layout,../common/final.tcl,12_eco.odb,6_final.odb,$(TOP_ROUTED)))
+	@grep -h "^6_final" $(T)/logs/6_final.log || true
+
+gds-top: final-top gds-engine
+	$(call stage,$(T)/6_gds.stamp,$(T)/6_final.stamp $(E)/6_gds.stamp scripts/def2gds.py,$(T)/6_final.gds,\
+	  $(STREAM) -rd def=$(T)/6_final.def -rd out=$(T)/6_final.gds -rd lefs="$(TOP_LEF)" \
+	  -rd gds="$(KIT_GDS) $(E)/6_final.gds" -rd abstract="fakeram7_64x256 fakeram_256x128" > $(T)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(T)/logs/6_gds.log; exit 1; })
+
+# Flat timing of the routed levels together, a session for each mode and corner
+FLAT := $(BUILD)/flat
+flat_session = env KIT_LEF="$(TOP_LEF)" KIT_LIB="$(1) $(KIT_LIB_DIR)/fakeram_256x128.lib" \
+               FLAT_CORNER=$(2) FLAT_MODE=$(3) FLOW_SDC=constraints/$(TOP)/$(3).sdc \
+               TOP_NETLIST=$(T)/6_final.v TOP_SPEF=$(T)/6_final.spef \
+               ENGINE_NETLIST=$(E)/6_final.v ENGINE_SPEF=$(E)/6_final.spef FLAT_OUT=$(FLAT)/$(3)_$(2) \
+               $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/$(3)_$(2).log 2>&1 \
+               || { tail -20 $(FLAT)/$(3)_$(2).log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: final-top final-engine
+	@mkdir -p $(FLAT)
+	$(call stage,$(FLAT)/func_ss.stamp,$(T)/6_final.stamp $(E)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
+	  $(FLAT)/func_ss.summary.txt,$(call flat_session,$(KIT_LIB_SS),ss,func))
+	$(call stage,$(FLAT)/func_ff.stamp,$(T)/6_final.stamp $(E)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
+	  $(FLAT)/func_ff.summary.txt,$(call flat_session,$(KIT_LIB_FF),ff,func))
+	$(call stage,$(FLAT)/shift_ss.stamp,$(T)/6_final.stamp $(E)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
+	  $(FLAT)/shift_ss.summary.txt,$(call flat_session,$(KIT_LIB_SS),ss,shift))
+	$(call stage,$(FLAT)/shift_ff.stamp,$(T)/6_final.stamp $(E)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
+	  $(FLAT)/shift_ff.summary.txt,$(call flat_session,$(KIT_LIB_FF),ff,shift))
+	python3 scripts/check_flat_timing.py $(FLAT)

@@ -1,0 +1,56 @@
+"""Streams a routed DEF to GDS with KLayout, putting the cells' own layouts in place of their
+LEF abstracts.
+
+Run as: klayout -zz -r scripts/def2gds.py -rd tech=LYT -rd def=DEF -rd out=GDS
+        -rd lefs="LEF ..." -rd gds="GDS ..." [-rd abstract="CELL ..."]
+Cells named in abstract (memories without a drawn layout) keep no shapes of their own; any
+other cell that no GDS provides fails the run.
+"""
+import sys
+import pya
+
+tech_file = tech  # noqa: F821 (set by -rd)
+def_file = globals()["def"]
+lef_files = lefs.split()  # noqa: F821
+gds_files = gds.split()  # noqa: F821
+abstract_cells = set(globals().get("abstract", "").split())
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.macro_resolution_mode = 1  # LEF abstracts stand in until the GDS is read
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Library cells that a GDS draws lose their LEF abstract, then get the GDS layout
+drawn = set()
+for name in gds_files:
+    library = pya.Layout()
+    library.read(name)
+    drawn.update(cell.name for cell in library.each_cell())
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.name in drawn:
+        cell.clear()
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.AddToCell
+for name in gds_files:
+    layout.read(name, gds_options)
+
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and cell.name not in abstract_cells:
+        missing.append(cell.name)
+if missing:
+    print("def2gds: no layout for " + " ".join(sorted(set(missing))[:20]), file=sys.stderr)
+    sys.exit(1)
+
+# The library's own top cells that the design does not use go
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.delete_cell_rec(cell.cell_index())
+layout.write(out)  # noqa: F821
+print("def2gds: wrote %s, top %s, %d cells" % (out, top.name, layout.cells()))  # noqa: F821

@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any RTL was written.
 Each finding was worked as a concrete failing case, and the plan was fixed.
-Findings R12 onward came up while the specification was written. The last
-column names the testbench run, assertion or flow run that covers the
-finding; runs are the ``+test=`` names of the top-level testbench.
+Findings R12 to R16 came up while the specification was written, and R17
+and R18 in a second review of the plan. The last column names the testbench
+run, assertion or flow run that covers the finding; runs are the ``+test=``
+names of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -124,12 +125,12 @@ finding; runs are the ``+test=`` names of the top-level testbench.
      - The cycle model's exhaustive search; the assertion in every run.
    * - R15
      - Staging never fills: the 448-ahead reorder limit drops codewords first
-       (48 of 128 entries at most), so the staging-full drop path cannot be
+       (50 of 128 entries at most), so the staging-full drop path cannot be
        reached from the ports.
      - minor
      - None in this revision; the specification says so, and the drop
        counter counts the reorder-limit drops.
-     - Run ``overflow`` (830 dropped, 48 staged). The staging-full path itself
+     - Run ``overflow`` (1002 dropped, 148 staged). The staging-full path itself
        is not covered.
    * - R16
      - The engine came out at 85,602 cells even at 8 patterns, above the
@@ -140,3 +141,33 @@ finding; runs are the ``+test=`` names of the top-level testbench.
        area; west, south and east pins stay below 332 um.
      - Runs ``engine-synth``, ``engine-place`` and ``top-place``; the target
        script.
+   * - R17
+     - rst_n is asynchronous, so a rise near edge N can be taken at N or at
+       N+1. A source that sends beat A at the stated first edge loses it at
+       the late release, B starts a pair, and every codeword is framed 32
+       symbols off until the next reset. Simulation always resolves the same
+       way, so the existing reset runs could not show it.
+     - serious
+     - The interface gives the earliest and latest release. The source
+       holds smp_valid low from the rise of rst_n through edge N+2 and
+       starts with beat A at N+3. The RTL is unchanged, because the stream
+       carries no framing that a gearbox could realign on.
+     - Runs ``main_reset``, whose last section gives six main resets in
+       traffic with rst_n rising 10 ps before or after the edge. With A
+       sent at N+2 instead, the first late release fails on every payload.
+   * - R18
+     - 30 back-to-back beats followed by the lane's pattern without a pause.
+       Later payloads overtake the few staged codewords and park at 1.31 a
+       cycle, which the two reorder macros cannot write and read back, so
+       the 448 limit dropped single codewords (about 22%) for as long as the
+       lane ran and the collector never returned to the direct path.
+     - serious
+     - The first codeword that meets the 448 limit starts a flush, which
+       drops every codeword until all numbered ones have been released. A
+       flush lasts at most 336 cycles and drops one counted run. The RTL
+       asserts that numbers in flight stay within 448, and the cycle model
+       checks it over random inputs beyond the pattern.
+     - Run ``overflow``, whose first section has this case (one run of 378
+       dropped and counted, then nothing staged or dropped and the lane's
+       latency); the cycle model's ``FlushTest``. The section fails on the
+       gearbox without the flush.

@@ -48,10 +48,10 @@ main domain is out of reset. There is no back pressure. Every pair of
 accepted beats carries three codewords: the first lies in symbols 0 to 63
 of the first beat, the second in symbols 64 to 95 of the first beat and 0 to
 31 of the second, and the third in symbols 32 to 95 of the second. The first
-beat accepted after the main reset ends is the first beat of a pair.
-Codewords get sequence numbers 0, 1, 2, ... in the order in which they are
-framed. A dropped codeword gets no number, so the numbers on the output
-have no gaps.
+beat accepted after the main reset ends is the first beat of a pair, and
+"Resets" below says when the source may send it. Codewords get sequence
+numbers 0, 1, 2, ... in the order in which they are framed. A dropped
+codeword gets no number, so the numbers on the output have no gaps.
 
 The admissible input pattern is at most 8 valid beats in any 9 consecutive
 cycles and at most 876 in any 1,000. The lane delivers 7 valid beats in 8
@@ -69,6 +69,20 @@ burst allowance"). Beyond that allowance, a codeword is dropped when staging
 448 or more ahead of the next payload due on the output. Dropped codewords
 count in ``DROP_COUNT``, and every codeword that is not dropped is still
 delivered in order.
+
+A codeword that meets the 448 limit starts a flush. From that codeword on,
+every framed codeword is dropped until all codewords numbered before it
+have been released to the output (an even last one may still wait for its
+partner). A flush lasts at most 336 cycles and drops one unbroken run of
+codewords, so at most 504 of them. After it nothing is left in staging or
+the reorder memory, and input at the admissible pattern is again decoded
+without loss and within the latency bound.
+
+For example, 30 back-to-back beats followed by the lane's pattern without a
+pause stage a few codewords. Later payloads overtake them and park faster
+than the reorder memory drains, so a flush starts 330 to 470 cycles after
+the burst and drops 366 to 387 codewords. Every payload framed from 750
+cycles after the burst's end on is delivered within the latency bound.
 
 Payload output
 --------------
@@ -187,6 +201,20 @@ port. If ``rst_n`` is then first sampled high at edge E0, the first beat
 that can be accepted is the one sampled at edge E0+2, and it is the first
 beat of a pair. Sequence numbers restart at 0.
 
+Because ``rst_n`` is asynchronous to ``clk``, E0 is known only within one
+edge. Let N be the first ``clk`` edge after ``rst_n`` rises. When the rise
+falls within the sampling window of the synchronizer's first flop at N,
+the flop can resolve either way, so E0 is N or N+1 and the first beat that
+can be accepted is sampled at N+2 (earliest release) or N+3 (latest). The
+source must therefore hold ``smp_valid`` at 0 from the rise of ``rst_n``
+until edge N+2 has passed, and send its first beat at N+3 or later. That
+beat is the first of a pair at either release. A source that sent its first
+beat at N+2 instead would have it dropped at the latest release, and every
+codeword after it would be framed 32 symbols off until the next reset.
+Only when ``rst_n`` is known to rise clear of that window (for example,
+between edges in simulation) is E0 = N exactly, so that a beat at N+2 is
+accepted.
+
 The main reset alone clears the counters and keeps the register file. While
 it lasts, the ``clk``-side copy of the configuration reloads from the
 register file at every edge, so the engines leave reset with the values the
@@ -236,9 +264,15 @@ main reset during a configuration write                            the write com
                                                                    with the new value
 beat sampled at edge E0+1, last cycle of the main reset            discarded
 beat sampled at edge E0+2, first cycle after the main reset        accepted, and it starts a pair
+``rst_n`` rising within the sampling window of edge N              E0 is N or N+1, so the source keeps
+                                                                   ``smp_valid`` at 0 through edge N+2
+first beat sampled at edge N+3 after such a rise                   accepted, and it starts a pair at
+                                                                   either release
 request sampled at edge R0+2, first cycle after the register reset starts a transfer
 burst beyond the admissible pattern                                staged and delivered in order within the
                                                                    allowance, otherwise dropped and counted
+codeword 448 or more ahead of the next payload due                 a flush drops it and every codeword after
+                                                                   it until the earlier ones have left
 FIFO and staging both full                                         the codeword is dropped before it gets a
                                                                    number
 two codewords of one parity ready for one admission edge           the second slot stays empty at that edge

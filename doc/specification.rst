@@ -318,12 +318,26 @@ FIFO full and staging full, or its number would be 448 or more ahead of the
 collector's next expected number (``expect``, which reaches the west column
 two edges late). The second rule keeps every payload in flight within 512
 numbers of ``expect``, so the 9-bit numbers and the reorder memory never
-wrap onto a live entry.
+wrap onto a live entry. Since ``expect`` only lags, the number handed out
+next is at most 448 ahead of the true ``expect`` at every edge. The RTL
+asserts this, and the cycle model checks it at every edge of its runs.
 
-The second rule acts first. Under the 448 limit staging holds at most 48 of
-its 128 entries (the cycle model's overflow case, a 288-beat burst followed
-by back-to-back beats), so the first rule is a guard that no sequence at the
-ports reaches, and its drop path is not covered by a test.
+A codeword that meets the 448 limit also starts a flush. The gearbox then
+drops every codeword it frames, whatever the FIFO and staging hold, until
+the distance from the next number to ``expect`` (as the west column sees
+it) is 0 or 1, that is, until every numbered payload has been released
+but an even one that waits for its partner. At that point staging, the
+hold registers and the reorder memory are empty, so numbering resumes on
+the direct path. The gearbox already has that distance for the limit, so
+the end of the flush costs one more comparison and no signal from the east
+column. Ending as soon as staging and the reorder memory are empty would
+save only a few cycles, because by then the last payloads are already on
+their way out.
+
+The second rule acts first. Under the 448 limit staging holds at most 50 of
+its 128 entries (the cycle model's random runs beyond the pattern, and
+4,000 back-to-back beats), so the first rule is a guard that no sequence
+at the ports reaches, and its drop path is not covered by a test.
 
 The spine carries each handed codeword through exactly two register stages,
 the distributor's output register and one in the middle of the spine, to
@@ -475,9 +489,38 @@ As a rule, a burst of up to 288 back-to-back beats followed by at least
 payload costs a write and a read, and the two single-port reorder macros
 cannot drain a backlog while new payloads keep arriving at the lane's rate
 (each arriving payload beyond the window would need two of the two accesses
-per cycle that a pair read takes). Without the gap the backlog grows until
-the 448 limit drops input codewords, which then makes the gap. Order is
-kept in every case, and dropped codewords are counted in ``DROP_COUNT``.
+per cycle that a pair read takes). Order is kept in every case, and
+dropped codewords are counted in ``DROP_COUNT``.
+
+Without the gap, one staged codeword is enough to lose the direct path.
+Take 30 back-to-back beats, which bring 45 codewords against 40 slots, and
+then the lane's pattern with no idle time beyond its own. The FIFO holds
+four, so a few codewords are staged, and the lane leaves a spare slot only
+about once in 49 cycles. Dozens of later payloads overtake the staged one
+and park. Once it arrives, every further payload costs a write and a read,
+1.31 of each per cycle against the two accesses that the macros give, so
+the backlog grows by about 0.63 payloads a cycle. It reaches the 448 limit,
+and the flush then clears it. The cycle model gives these figures over 64
+phases of the lane's pattern and three lengths of lane traffic before the
+burst:
+
+=================================================== =============
+quantity                                            30-beat burst
+=================================================== =============
+cycles from the burst's end to the flush            332 to 464
+flush length                                        279 to 295
+codewords dropped, one unbroken run                 366 to 387
+cycles from the burst's end to the direct path      at most 747
+pair latency before that, largest                   402
+=================================================== =============
+
+Over random inputs beyond the pattern (lane segments, bursts of up to 600
+back-to-back beats, dense random stretches and gaps) a flush never lasts
+more than 335 cycles, so it drops at most 504 codewords even at one beat
+per cycle. The interface specification takes 336 cycles as the bound.
+Without the flush the same 30-beat case never recovers. The 448 limit then
+drops single codewords for as long as the lane runs (2,372 of 10,546 in
+8,030 cycles), and the collector never returns to the direct path.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -543,6 +586,20 @@ flops are duplicated: the top's own logic takes one copy, and the engines
 another with exactly the same timing, so the top's phase counter and the
 engines' counters are 0 together in reset and count together afterwards.
 In ``test_mode`` the pin drives every copy directly.
+
+The first flop samples ``rst_n``, which has no timing budget against
+``clk``. When the pin rises within that flop's setup and hold window at an
+edge N, the flop may take the new level at N or only at N+1, and every
+copy follows one cycle later in the second case. The release therefore has
+an earliest and a latest edge, one cycle apart, and no RTL change can
+remove that. Realigning on something in the data does not help either,
+because the beat stream carries no framing of its own and the gearbox can
+only count beats from the release. We fix it at the interface instead:
+the source holds ``smp_valid`` at 0 from the rise of ``rst_n`` through
+edge N+2, so the first beat is accepted as the first of a pair at either
+release. The testbench's main reset runs end with releases that move the
+rise 10 ps before and after the edge, which is how the flop sees the two
+outcomes.
 
 Configuration crosses to ``clk`` through an update toggle. The register
 block flips it on every write to a configuration register, and once at the

@@ -43,9 +43,12 @@ class InputSide:
         self.stage_write = 0
         self.bank_port = [None, None]
         self.dropped = []
+        self.flushing = False
+        self.flushes = []
         self.staged = []
         self.fifo_max = 0
         self.fifo_wait_max = 0
+        self.staging_max = 0
         self.last_edge = {}
 
     def staging_count(self):
@@ -98,6 +101,12 @@ class InputSide:
                 framed.append(self.in_edge)
             self.second = not self.second
 
+        # A codeword that meets the reorder limit starts a flush: every codeword
+        # is dropped until all numbered ones have left the collector.
+        if self.flushing and self.next_seq - expect_west <= 1:
+            self.flushing = False
+            self.flushes[-1][1] = self.edge
+
         # FIFO, staging or drop, with the staging count before the edge
         free = FIFO_DEPTH - len(self.fifo)
         staging_count = self.staging_count()
@@ -106,7 +115,10 @@ class InputSide:
             codeword = self.next_codeword
             self.next_codeword += 1
             self.last_edge[codeword] = accept_edge
-            if self.next_seq - expect_west >= REORDER_LIMIT:
+            if not self.flushing and self.next_seq - expect_west >= REORDER_LIMIT:
+                self.flushing = True
+                self.flushes.append([self.edge, None])
+            if self.flushing:
                 self.dropped.append(codeword)
                 continue
             if free > 0:
@@ -123,6 +135,7 @@ class InputSide:
                 continue
             self.next_seq += 1
         self.fifo_max = max(self.fifo_max, len(self.fifo))
+        self.staging_max = max(self.staging_max, self.staging_count())
 
         # staging reads: the next two entries, one per bank, unless written
         for index in range(self.stage_read, self.stage_read + staged_taken):
@@ -269,6 +282,7 @@ class Top:
         self.staged_set = set()
         self.pair_latencies = []
         self.last_parked = None
+        self.span_max = 0
 
     def step(self, smp_valid):
         edge = self.edge
@@ -302,6 +316,7 @@ class Top:
         self.staged_set.update(self.input.staged[staged_before:])
         self.expect_pipe.popleft()
         self.expect_pipe.append(self.output.expect)
+        self.span_max = max(self.span_max, self.input.next_seq - self.output.expect)
         stage1 = [None] * 4
         for engine, seq, codeword in handed:
             stage1[engine] = (seq, codeword)
@@ -429,6 +444,7 @@ def _copy_input(side):
     child.staging = dict(side.staging)
     child.bank_port = list(side.bank_port)
     child.dropped = []
+    child.flushes = []
     child.staged = []
     child.last_edge = {}
     child.fifo_max = 0

@@ -2,11 +2,17 @@
 
 import random
 import unittest
+from unittest import mock
 
+from model import cycle_model
 from model.cycle_model import (
-    FIFO_DEPTH, HOLD_DEPTH, LATENCY_BOUND, Top, admissible, allowance_case, burst_run,
-    exhaustive_latency, lane_pattern, latency_figures, random_admissible, search_fifo,
+    FIFO_DEPTH, HOLD_DEPTH, LATENCY_BOUND, REORDER_LIMIT, SEQ_RANGE, Top, admissible, allowance_case,
+    burst_run, exhaustive_latency, lane_pattern, latency_figures, random_admissible, search_fifo,
 )
+
+# Longest flush and the lane's pair latency, as the specification states them
+FLUSH_CYCLES = 336
+LANE_LATENCY = 88
 
 
 class PatternTest(unittest.TestCase):
@@ -112,6 +118,66 @@ class BurstTest(unittest.TestCase):
         kept = [c for c in range(top.input.next_codeword) if c not in set(top.input.dropped)]
         self.assertEqual(top.delivered, kept[:len(top.delivered)])
         self.assertGreaterEqual(len(top.delivered), len(kept) - 1)
+
+
+def beyond_pattern(rng, cycles):
+    """Lane segments, back-to-back bursts, dense random stretches and gaps."""
+    pattern = []
+    while len(pattern) < cycles:
+        kind = rng.random()
+        if kind < 0.4:
+            pattern += lane_pattern(rng.randint(50, 800), rng.random())
+        elif kind < 0.7:
+            pattern += [1] * rng.randint(5, 600)
+        elif kind < 0.85:
+            density = rng.choice((0.9, 0.95, 1.0))
+            pattern += [1 if rng.random() < density else 0 for _ in range(rng.randint(50, 800))]
+        else:
+            pattern += [0] * rng.randint(1, 100)
+    return pattern + [0] * 800
+
+
+class FlushTest(unittest.TestCase):
+
+    def test_lane_after_burst(self):
+        # 30 back-to-back beats, then the lane's pattern without a gap
+        for index in range(16):
+            start = index / 16
+            top = Top().run(lane_pattern(400, start) + [1] * 30 + lane_pattern(4000, start) + [0] * 400)
+            self.assertEqual(len(top.input.flushes), 1, start)
+            begin, end = top.input.flushes[0]
+            self.assertLessEqual(end - begin, 295, start)
+            dropped = top.input.dropped
+            self.assertEqual(dropped, list(range(dropped[0], dropped[0] + len(dropped))), start)
+            self.assertTrue(366 <= len(dropped) <= 387, start)
+            kept = [c for c in range(top.input.next_codeword) if c not in set(dropped)]
+            self.assertEqual(top.delivered, kept[:len(top.delivered)], start)
+            self.assertGreaterEqual(len(top.delivered), len(kept) - 1, start)
+            self.assertLessEqual(top.last_parked, end, start)
+            self.assertLessEqual(end - 430, 747, start)
+            after = [latency for (edge, pair), latency in zip(top.out_edges, top.pair_latencies)
+                     if top.input.last_edge[pair[1]] >= end]
+            self.assertLessEqual(max(after), LANE_LATENCY, start)
+
+    def test_numbers_never_wrap(self):
+        rng = random.Random(9)
+        for _ in range(12):
+            top = Top().run(beyond_pattern(rng, 6000))
+            self.assertLessEqual(top.span_max, REORDER_LIMIT)
+            self.assertLess(REORDER_LIMIT, SEQ_RANGE)
+            for begin, end in top.input.flushes:
+                self.assertIsNotNone(end)
+                self.assertLessEqual(end - begin, FLUSH_CYCLES)
+            dropped = set(top.input.dropped)
+            kept = [c for c in range(top.input.next_codeword) if c not in dropped]
+            self.assertEqual(top.delivered, kept[:len(top.delivered)])
+            self.assertGreaterEqual(len(top.delivered), len(kept) - 1)
+
+    def test_wraps_without_limit(self):
+        # Without the reorder limit the same traffic runs the numbers past 512.
+        with mock.patch.object(cycle_model, "REORDER_LIMIT", 1 << 20):
+            with self.assertRaises(AssertionError):
+                Top().run(lane_pattern(400) + [1] * 30 + lane_pattern(3000))
 
 
 if __name__ == "__main__":

@@ -41,6 +41,20 @@ module sdd_tb;
   // Scoreboard depth (power of two)
   localparam int BOOK = 16384;
 
+  // Vector streams
+  localparam int STREAM_BEATS = 512;
+  localparam int STREAM_CODEWORDS = STREAM_BEATS * 3 / 2;
+
+  // rst_n rising within a synchronizer flop's window: the bench moves it this far to either side of the edge
+  localparam real RELEASE_SKEW_NS = 0.010;
+  localparam int RELEASE_SPREAD = 1;
+
+  // Lane traffic after a burst beyond the allowance: longest flush, the codewords it can drop, and the
+  // time from the burst's end by which the block must be back on the direct path
+  localparam int FLUSH_CYCLES = 336;
+  localparam int FLUSH_DROPS = FLUSH_CYCLES * 3 / 2;
+  localparam int LANE_BURST_RECOVERY = 750;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -90,12 +104,12 @@ module sdd_tb;
   real reg_offset_ns;
 
   // Vectors: index 0 is the default configuration, 1 the alternative one
-  logic [BEAT_BITS-1:0] beats [2][128];
-  logic [PAYLOAD_BITS-1:0] payloads [2][192];
-  logic [STATS_BITS-1:0] stats [2][192];
-  logic [BEAT_BITS-1:0] load_beats [128];
-  logic [PAYLOAD_BITS-1:0] load_payloads [192];
-  logic [STATS_BITS-1:0] load_stats [192];
+  logic [BEAT_BITS-1:0] beats [2][STREAM_BEATS];
+  logic [PAYLOAD_BITS-1:0] payloads [2][STREAM_CODEWORDS];
+  logic [STATS_BITS-1:0] stats [2][STREAM_CODEWORDS];
+  logic [BEAT_BITS-1:0] load_beats [STREAM_BEATS];
+  logic [PAYLOAD_BITS-1:0] load_payloads [STREAM_CODEWORDS];
+  logic [STATS_BITS-1:0] load_stats [STREAM_CODEWORDS];
   logic [31:0] config_alt [4];
   logic [31:0] alt_writes [8];
   logic [31:0] config_now [4];
@@ -128,6 +142,8 @@ module sdd_tb;
   int drive_skip_permille = 0;
   int drive_force_from = 0;
   int drive_force_to = -1;
+  int drive_quiet_from = 0;
+  int drive_quiet_to = -1;
   int drive_extra [$];
   int drive_stream = 0;
   int drive_pointer = 0;
@@ -153,6 +169,7 @@ module sdd_tb;
   bit drops_allowed = 1'b0;
   int drop_first_index = 0;
   int drop_last_edge = 1 << 30;
+  int drop_runs = 0;
   bit latency_enable = 1'b1;
   int latency_limit = LATENCY_ADMISSIBLE;
   int latency_ceiling = LATENCY_ADMISSIBLE;
@@ -335,6 +352,7 @@ module sdd_tb;
     next_expected = 0;
     delivered = 0;
     dropped = 0;
+    drop_runs = 0;
     corrected_sum = 0;
     failed_sum = 0;
     accepted_beats = 0;
@@ -367,13 +385,16 @@ module sdd_tb;
     int index;
     position = next_expected;
     if (drops_allowed) begin
-      while (position < framed && position - next_expected < 191 && expected_payload(position) != value) begin
+      while (position < framed && position - next_expected < STREAM_CODEWORDS - 1 && expected_payload(position) != value) begin
         position++;
       end
       if (position >= framed || expected_payload(position) != value) begin
         fail($sformatf("payload %h matches none of the accepted codewords from %0d on", value, next_expected));
         next_expected++;
         return;
+      end
+      if (position > next_expected) begin
+        drop_runs++;
       end
       for (int skipped = next_expected; skipped < position; skipped++) begin
         if (skipped < drop_first_index || book_edge[skipped % BOOK] > drop_last_edge) begin
@@ -507,6 +528,9 @@ module sdd_tb;
     if (edge_number >= drive_force_from && edge_number <= drive_force_to) begin
       want = 1'b1;
     end
+    if (edge_number >= drive_quiet_from && edge_number <= drive_quiet_to) begin
+      want = 1'b0;
+    end
     accept = want && main_up && edge_number >= accept_from;
     smp_valid = want;
     filler = {filler[BEAT_BITS-33:0], random_word()};
@@ -518,7 +542,7 @@ module sdd_tb;
         book_codeword(3 * (drive_pointer / 2) + 1, edge_number, drive_stream);
         book_codeword(3 * (drive_pointer / 2) + 2, edge_number, drive_stream);
       end
-      drive_pointer = (drive_pointer + 1) % 128;
+      drive_pointer = (drive_pointer + 1) % STREAM_BEATS;
       accepted_beats++;
     end else begin
       smp_data = filler;
@@ -835,6 +859,36 @@ module sdd_tb;
     end
   endtask
 
+  // Main reset of minimum length in traffic, with rst_n rising just before edge N or just after it, which is how
+  // a synchronizer flop that resolves at N or at N+1 sees it. The source holds smp_valid low at edges N to N+2
+  // and starts again with the first beat of a pair at N+3.
+  task automatic main_reset_in_window(int length, bit late, string what);
+    int edge_n;
+    real edge_n_time;
+    main_reset_assert();
+    edge_n = main_fall_edge + length;
+    drive_quiet_from = edge_n;
+    drive_quiet_to = edge_n + FIRST_BEAT_AFTER + RELEASE_SPREAD - 1;
+    repeat (length) @(negedge clk);
+    if (cycle + 1 != edge_n) begin
+      fail("bench reset timing");
+    end
+    edge_n_time = $realtime + period_ns / 2.0;
+    drive_origin = drive_quiet_to + 1;
+    drive_stream = config_stream() < 0 ? 0 : config_stream();
+    #(period_ns / 2.0 + (late ? RELEASE_SKEW_NS : -RELEASE_SKEW_NS));
+    main_reset_release();
+    main_end_time = edge_n_time + real'(accept_from - edge_n) * period_ns;
+    if (accept_from != edge_n + FIRST_BEAT_AFTER + (late ? RELEASE_SPREAD : 0)) begin
+      fail("bench release timing");
+    end
+    if (late) begin
+      $display("NOTE %s: rst_n rises %0.3f ns after edge %0d, first beat at edge %0d", what, RELEASE_SKEW_NS, edge_n, drive_origin);
+    end else begin
+      $display("NOTE %s: rst_n rises %0.3f ns before edge %0d, first beat at edge %0d", what, RELEASE_SKEW_NS, edge_n, drive_origin);
+    end
+  endtask
+
   // Register reset of minimum length; a request is sampled at the first edge that may start one
   task automatic reg_reset_then_access(logic [15:0] address, string what);
     logic [31:0] seen;
@@ -1071,6 +1125,9 @@ module sdd_tb;
     drain(400, "long main reset");
     expect_counters(0, 0, "long main reset");
     expect_config_registers("after main resets");
+
+    // Releases resolved at the earliest and at the latest edge
+    test_reset_release();
   endtask
 
   task automatic test_reg_reset();
@@ -1191,6 +1248,25 @@ module sdd_tb;
     decode_check(128, 1'b1, "defaults after a register reset inside a main reset");
     expect_counters(0, 0, "both resets");
     expect_config_registers("both resets");
+  endtask
+
+  // Main resets in traffic whose release is resolved at the earliest and at the latest edge. Every codeword
+  // after each release must be framed from the first beat the source sends at N+3.
+  task automatic test_reset_release();
+    bit late [6] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
+    check_admissible = 1'b1;
+    start_traffic(config_stream(), 0, 1);
+    foreach (late[i]) begin
+      wait_cycles(250 + random_below(16));
+      main_reset_in_window(MAIN_RESET_CYCLES, late[i], $sformatf("release %0d", i));
+      wait_cycles(300);
+      if (delivered == 0) begin
+        fail($sformatf("release %0d: nothing delivered in 300 cycles", i));
+      end
+    end
+    stop_traffic();
+    drain(400, "reset release");
+    expect_counters(0, 0, "reset release");
   endtask
 
   // Reset sweeps over the crossings of a register write and a counter read
@@ -1322,11 +1398,20 @@ module sdd_tb;
     expect_counters(staged_before, staged_before, "burst");
   endtask
 
-  // Beyond the allowance: a long burst with no gap (the reorder limit drops), then a run of beats in every
-  // cycle that fills staging. Drops get no number, DROP_COUNT counts them, and the rest stays in order.
+  // Beyond the allowance: the lane's pattern after a 30-beat burst, then a long burst with no gap (the reorder
+  // limit starts a flush) and a run of beats in every cycle. Drops get no number, DROP_COUNT counts them, and
+  // the rest stays in order.
   task automatic test_overflow();
     logic [31:0] seen;
     int resume;
+
+    // The lane's pattern after a burst first, then a fresh start for the longer bursts
+    test_lane_burst();
+    main_reset(MAIN_RESET_CYCLES);
+    wait_ready();
+    drop_last_edge = 1 << 30;
+    drop_hint = 0;
+
     latency_ceiling = 4000;
     start_traffic(0, 0, 1);
     $display("NOTE overflow: first beat at edge %0d, %0d edges after the main reset ended", drive_origin, drive_origin - accept_from);
@@ -1343,7 +1428,7 @@ module sdd_tb;
     wait_cycles(1000);
     drive_mode = 0;
     drop_last_edge = cycle + 1;
-    wait_cycles(300);
+    wait_cycles(FLUSH_CYCLES + 64);
     resume = cycle + 1;
     drive_origin = resume;
     drive_mode = 1;
@@ -1363,6 +1448,54 @@ module sdd_tb;
       fail($sformatf("DROP_COUNT read %0d after the bursts, %0d codewords missing on the output", drop_hint, dropped));
     end
     expect_counters(1, 1 << 30, "overflow");
+  endtask
+
+  // Lane traffic that goes on without a gap after 30 back-to-back beats. A staged codeword makes the later ones
+  // park faster than the reorder memory drains, until the reorder limit starts a flush. The flush must drop one
+  // run of at most FLUSH_DROPS codewords, DROP_COUNT must count them, and afterwards nothing more is staged or
+  // dropped and pairs leave within the lane's latency.
+  task automatic test_lane_burst();
+    int burst_end_edge;
+    logic [31:0] seen;
+    logic [31:0] staged_after;
+    latency_ceiling = 1000;
+    start_traffic(0, 0, 1);
+    wait_cycles(300 + random_below(8));
+    latency_enable = 1'b0;
+    drops_allowed = 1'b1;
+    drop_first_index = framed;
+    drive_mode = 2;
+    wait_cycles(30);
+    drive_origin = cycle + 1 + random_below(8);
+    drive_mode = 1;
+    burst_end_edge = cycle + 1;
+    drop_last_edge = burst_end_edge + LANE_BURST_RECOVERY;
+    latency_from_edge = drop_last_edge;
+    latency_enable = 1'b1;
+    while (cycle + 1 < drop_last_edge + 200) begin
+      @(negedge clk);
+    end
+    reg_read(ADDR_DROP_COUNT, seen);
+    reg_read(ADDR_STAGED_COUNT, staged_after);
+    $display("NOTE lane after a burst: %0d codewords dropped, %0d staged", seen, staged_after);
+    if (seen == 32'h0 || seen > 32'(FLUSH_DROPS)) begin
+      fail($sformatf("lane after a burst: DROP_COUNT %0d, expected 1 to %0d", seen, FLUSH_DROPS));
+    end
+    if (staged_after == 32'h0) begin
+      fail("lane after a burst: the burst staged nothing");
+    end
+    drop_hint = int'(seen);
+    wait_cycles(4000);
+    stop_traffic();
+    drain(400, "lane after a burst");
+    if (dropped != drop_hint) begin
+      fail($sformatf("lane after a burst: DROP_COUNT read %0d after the flush, %0d codewords missing on the output",
+                     drop_hint, dropped));
+    end
+    if (drop_runs != 1) begin
+      fail($sformatf("lane after a burst: %0d runs of dropped codewords, expected one", drop_runs));
+    end
+    expect_counters(int'(staged_after), int'(staged_after), "lane after a burst");
   endtask
 
   // Vectors
@@ -1389,12 +1522,12 @@ module sdd_tb;
       end
     end
     for (int s = 0; s < 2; s++) begin
-      for (int i = 0; i < 128; i++) begin
+      for (int i = 0; i < STREAM_BEATS; i++) begin
         if ($isunknown(beats[s][i])) begin
           fail($sformatf("vector beat %0d of stream %0d is missing", i, s));
         end
       end
-      for (int i = 0; i < 192; i++) begin
+      for (int i = 0; i < STREAM_CODEWORDS; i++) begin
         if ($isunknown(payloads[s][i]) || $isunknown(stats[s][i])) begin
           fail($sformatf("vector payload %0d of stream %0d is missing", i, s));
         end
@@ -1439,6 +1572,8 @@ module sdd_tb;
       "sweep_reg": test_sweep(1'b0, 1'b1);
       "burst": test_burst();
       "overflow": test_overflow();
+      "lane_burst": test_lane_burst();
+      "reset_release": test_reset_release();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -3,7 +3,9 @@
 // then its symbols 64 to 95 (held in the straddle register) with the second
 // beat's 0 to 31, then the second beat's 32 to 95. Each codeword that is
 // not dropped gets the next sequence number and goes to the FIFO, or to
-// staging when the FIFO is full after this edge's departures.
+// staging when the FIFO is full after this edge's departures. A codeword
+// that meets the reorder limit starts a flush, which drops every codeword
+// until the collector has caught up with the numbers given out.
 module sdd_gearbox
   import sdd_pkg::*;
 #(
@@ -101,21 +103,31 @@ module sdd_gearbox
   // Distance to the collector for the next cycle, one test for each count
   // of numbered codewords. expect_early reaches the west column one edge
   // before the distance is used.
+  logic flush_q;
+  logic limit_drop;
   logic room_first_for [4];
   logic room_second_for [4];
+  logic flush_for [4];
 
+  assign limit_drop = beat_valid_q && (!room_first_q || (second_q && !room_second_q));
+
+  // The flush ends when every numbered payload has been released but a lone
+  // even one waiting for its partner, so staging and the reorder memory are
+  // empty by then.
   for (genvar k = 0; k < 4; k++) begin : g_room
     logic [SEQ_BITS-1:0] distance;
 
     assign distance = next_seq_q + SEQ_BITS'(k) - expect_early;
-    assign room_first_for[k] = distance < SEQ_BITS'(REORDER_LIMIT);
-    assign room_second_for[k] = distance < SEQ_BITS'(REORDER_LIMIT - 1);
+    assign flush_for[k] = (flush_q || limit_drop) && distance > SEQ_BITS'(1);
+    assign room_first_for[k] = !flush_for[k] && distance < SEQ_BITS'(REORDER_LIMIT);
+    assign room_second_for[k] = !flush_for[k] && distance < SEQ_BITS'(REORDER_LIMIT - 1);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_q <= 1'b0;
       next_seq_q <= '0;
+      flush_q <= 1'b0;
       room_first_q <= 1'b1;
       room_second_q <= 1'b1;
     end else begin
@@ -123,10 +135,15 @@ module sdd_gearbox
         second_q <= !second_q;
       end
       next_seq_q <= next_seq_q + SEQ_BITS'(numbered);
+      flush_q <= flush_for[numbered];
       room_first_q <= room_first_for[numbered];
       room_second_q <= room_second_for[numbered];
     end
   end
+
+  // Numbers in flight never wrap
+  assert property (@(posedge clk) disable iff (!checks_on)
+    SEQ_BITS'(next_seq_q - expect_early) <= SEQ_BITS'(REORDER_LIMIT));
 
   // A full FIFO always has a departure, so the first codeword always fits.
   assert property (@(posedge clk) disable iff (!checks_on) accept_first |-> fifo_free != 3'd0);

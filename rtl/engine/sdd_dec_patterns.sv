@@ -107,6 +107,23 @@ module sdd_dec_patterns
     end
   end
 
+  // Unit pairs of each class that can share a location. This is a table
+  // because Verilator's line coverage crashes on the function called inside
+  // the loop below.
+  function automatic logic [1:0][UNITS-1:0][UNITS-1:0] meet_table();
+    logic [1:0][UNITS-1:0][UNITS-1:0] table_out;
+    table_out = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      for (int v = 0; v < UNITS; v++) begin
+        table_out[0][u][v] = units_may_meet(u, v, 1'b0);
+        table_out[1][u][v] = units_may_meet(u, v, 1'b1);
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [1:0][UNITS-1:0][UNITS-1:0] MAY_MEET = meet_table();
+
   // Location against the LRPs and against the other units of the class
   logic [UNITS-1:0][4:0]       loc_lrp;
   logic [UNITS-1:0]            loc_own;
@@ -126,10 +143,10 @@ module sdd_dec_patterns
     loc_same = '0;
     for (int u = 0; u < UNITS; u++) begin
       for (int v = u + 1; v < UNITS; v++) begin
-        if (parity_q && units_may_meet(u, v, 1'b0)) begin
+        if (parity_q && MAY_MEET[0][u][v]) begin
           loc_same[u][v] = loc_q[u] == loc_q[v];
         end
-        if (!parity_q && units_may_meet(u, v, 1'b1)) begin
+        if (!parity_q && MAY_MEET[1][u][v]) begin
           loc_same[u][v] = loc_q[u] == loc_q[v];
         end
       end

@@ -10,7 +10,7 @@ SYNTHESIZE = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 
 # Place and route; the stage script is the last word
 ROUTED_REPAIR = tools/hooks/routed_repair.tcl
-LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) REPAIR_DESIGN_ARGS=-case_ports laypnr -exit -no_splash -threads $(THREADS)
 
 # Equivalence of a level: every clock of the level, scan held off
 EQCHECK_WALL ?= 3600

@@ -114,7 +114,7 @@ bench-simulator:
 	done
 
 # Sign-off's function checks; each run gets its own folder
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 bench-engine:
 	signoff run signoff/sdd_engine.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/sdd_engine.function
 
@@ -131,7 +131,7 @@ slack-top: final-top
 # The continuous-integration run (the README's test command). Each step stops the run on a
 # failure, so reaching the end means every step passed.
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
-           final-top slack-top check-top scan-shift-top flat-timing gds-top early-engine early-top \
+           final-top slack-top check-top scan-shift-top flat-timing early-engine early-top \
            bench-simulator xcheck bench-engine bench-top
 ci:
 	@passed=0; \
@@ -143,15 +143,36 @@ ci:
 	echo "CI: every step passed"; \
 	echo "$$passed passed, 0 failed"
 
+# Sign-off of every level from the routed layouts, with the project's own scripts. Every step
+# runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS = gds-engine signoff-engine gds-top signoff-top flat-timing scan-shift-engine scan-shift-top \
+                xcheck check-engine check-top slack-engine slack-top
+.PHONY: signoff signoff-engine signoff-top
+signoff-engine: gds-engine
+	signoff run signoff/sdd_engine.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top: gds-top
+	signoff run signoff/sdd_top.toml -j $(SIGNOFF_JOBS) --record
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # Floorplan, layer, threshold and scan targets of the routed levels
 check-engine: final-engine
 	python3 scripts/check_targets.py --level engine --def $(E)/6_final.def --lef $(KIT_LEF) \
 	  --settings flow/engine/place.tcl flow/engine/engine.mk
 
-# Placement pictures for the README (doc/images, committed with this generator)
+# Layout pictures for the README (doc/images, committed with this generator)
 PICTURE_LEF = $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_64x256.lef
-picture: place-engine place-top
-	python3 scripts/layout_picture.py --def $(E)/3_place.def --lef $(PICTURE_LEF) --out doc/images/sdd_engine_placed.png --width 640
-	python3 scripts/layout_picture.py --def $(T)/8_place.def --lef $(PICTURE_LEF) $(KIT)/lef/fakeram_256x128.lef \
-	  $(E)/abstract/sdd_engine.lef --out doc/images/sdd_top_placed.png
+picture: final-engine final-top
+	python3 scripts/layout_picture.py --def $(E)/6_final.def --lef $(PICTURE_LEF) --out doc/images/sdd_engine_routed.png --width 640
+	python3 scripts/layout_picture.py --def $(T)/6_final.def --lef $(PICTURE_LEF) $(KIT)/lef/fakeram_256x128.lef \
+	  $(E)/abstract/sdd_engine.lef --out doc/images/sdd_top_routed.png

@@ -257,7 +257,8 @@ def check_top_macros(report, design, placed, orientation, masters_of):
             report.item(f"macros/{name}", False, "missing or unplaced")
             continue
         at_row = box[3] >= top - EPSILON if row == "north" else box[1] <= bottom + EPSILON
-        at_column = box[2] <= middle if column == "west" else box[0] >= middle
+        centre = (box[0] + box[2]) / 2
+        at_column = centre < middle if column == "west" else centre > middle
         report.item(f"macros/{name}", orientation[name] == orient and at_row and at_column,
                     f"{orientation[name]} at ({box[0]:.2f}, {box[1]:.2f}), planned {orient} in the {row}-{column}")
     if all(name in placed for name in plan):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a level from its DEF and LEFs: macros, partitions and cell density.
+"""Layout picture of a level from its DEF and LEFs: macros, partitions and cell density.
 
 usage: layout_picture.py --def DEF --lef A.lef [B.lef ...] --out PNG [--width 800]
 """
@@ -15,6 +15,9 @@ CORE = (238, 238, 238)
 CELLS = (40, 80, 160)
 MACRO = (200, 60, 40)
 PARTITION = (60, 150, 80)
+
+# Filler and decap cells fill the rows after routing and say nothing of the logic
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def lef_sizes(paths):
@@ -72,6 +75,8 @@ def main():
             w, h = h, w
         if kind == "BLOCK":
             blocks.append((master, x, y, w, h))
+            continue
+        if FILL.match(master):
             continue
         px = min(width - 1, int((x + w / 2 - x0) * scale))
         py = min(height - 1, int((y1 - y - h / 2) * scale))

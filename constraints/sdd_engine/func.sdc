@@ -29,9 +29,10 @@ set_load 4 [all_outputs]
 # Spine interface
 # The engine registers every input at the edge and drives every output from a flop, while the
 # spine's wires run up to 300 um, so the top gets 60% of the cycle on each side and the engine 40%.
+# Inputs may change right at the edge, as in shift, so that one repair of hold serves both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 444 [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_in*}]
-set_input_delay {*}$outside -min 30 [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_in*}]
 set_output_delay {*}$outside -max 444 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -7,8 +7,10 @@ set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test mode
-# Functional operation keeps the reset synchronizers in the path, which test_mode bypasses.
+# Functional operation keeps the reset synchronizers in the path, which test_mode bypasses,
+# and every scan flop on its functional input with every clock gate following its enable.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -50,11 +52,10 @@ set_output_delay {*}$register_reference -min 0 $register_outputs
 # Resets and test controls
 # rst_n and reg_rst_n are asserted asynchronously and released through a synchronizer in
 # their own domain, so each gets a bound of one period of the clock it serves and no hold
-# check. The tester holds scan_en and the scan ports still in functional operation. They
-# get no hold check and the 2 ns bound of shift, which the engines' chain ends need because
-# their own clock tree is already 0.3 ns of it. Chains 0 to 35 are on clk and chain 36 on
-# reg_clk.
-set main_scan_inputs {scan_en}
+# check. The tester holds the scan ports still in functional operation. They get no hold
+# check and the 2 ns bound of shift, which the engines' chain ends need because their own
+# clock tree is already 0.3 ns of it. Chains 0 to 35 are on clk and chain 36 on reg_clk.
+set main_scan_inputs {}
 set main_scan_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend main_scan_inputs "scan_in\[$chain\]"

@@ -8,10 +8,11 @@ estimate_parasitics -placement
 reload_constraints
 report_stage 4_cts_tree
 
-# Repair against the tree's real arrivals
-repair_design
+# Setup repair against the tree's arrivals. Hold waits for the global route: with the
+# placement's wire estimates the top's hold repair put up to eleven buffers on sample
+# inputs that the routed tree then passed with 65 ps to spare, and setup failed by them.
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement -verbose

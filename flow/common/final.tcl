@@ -13,4 +13,6 @@ read_spef $out/6_final.spef
 reload_constraints
 report_stage 6_final
 report_clock_skew > $out/reports/6_final_skew.txt
+
+source $::env(FLOW_DIR)/common/port_registers.tcl
 save_stage

@@ -1,7 +1,8 @@
 # Flat timing across the hierarchy: the top's and the engines' routed netlists and parasitics
 # together, one corner and one mode a session. Also reports the clock arrival at the registers
 # on each level's ports, and between the levels.
-# Settings: FLAT_CORNER, FLAT_MODE, TOP_NETLIST, ENGINE_NETLIST, TOP_SPEF, ENGINE_SPEF, FLAT_OUT
+# Settings: FLAT_CORNER, FLAT_MODE, TOP_NETLIST, ENGINE_NETLIST, TOP_SPEF, ENGINE_SPEF,
+# TOP_REGISTERS, ENGINE_REGISTERS (port register lists of the final stages), FLAT_OUT
 
 foreach lef $::env(KIT_LEF) {
   read_lef $lef
@@ -11,16 +12,14 @@ foreach lib $::env(KIT_LIB) {
 }
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design sdd_top
+link_design -hier sdd_top
 
-set engines {}
-foreach inst [get_cells *] {
-  if {[get_property $inst ref_name] eq "sdd_engine"} {
-    lappend engines [get_full_name $inst]
+# The partitions are flattened into the top with their instance names as prefixes
+set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+foreach engine $engines {
+  if {![llength [get_cells -quiet $engine/*]]} {
+    error "flat timing: no cells of $engine"
   }
-}
-if {[llength $engines] != 4} {
-  error "flat timing: [llength $engines] engine instances, expected 4"
 }
 
 read_spef $::env(TOP_SPEF)
@@ -43,27 +42,23 @@ puts $summary "flat $tag worst slack min [format %.1f [worst_slack -min]]"
 puts $summary "flat $tag tns max [format %.1f [total_negative_slack -max]]"
 puts $summary "flat $tag tns min [format %.1f [total_negative_slack -min]]"
 
-# Clock arrival at register clock pins, as count, earliest, latest and mean (ps)
-proc clock_pins_of {data_pins} {
-  set found {}
-  foreach pin $data_pins {
-    set cell [get_cells -of_objects $pin]
-    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
-      dict set found [get_full_name $clock_pin] $clock_pin
-    }
-  }
-  return [dict values $found]
-}
-proc arrivals {name pins} {
+# Clock arrival at the port registers that each level's final stage listed, as count,
+# earliest, latest, mean and spread (ps)
+proc arrivals {name pin_names} {
   set times {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend times $arrival
+  foreach pin_name $pin_names {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      error "flat timing: no pin $pin_name"
     }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "flat timing: no clock arrival at $pin_name"
+    }
+    lappend times $arrival
   }
   if {![llength $times]} {
-    error "flat timing: no clock arrival at the registers of $name"
+    error "flat timing: no registers in $name"
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set earliest [tcl::mathfunc::min {*}$times]
@@ -71,23 +66,24 @@ proc arrivals {name pins} {
   return [format "%d registers, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
 }
+proc read_registers {path prefix} {
+  set groups [dict create]
+  set channel [open $path]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line kind pin
+    dict lappend groups $kind $prefix$pin
+  }
+  close $channel
+  return $groups
+}
 
-set top_in [all_fanout -from [get_ports {smp_valid smp_data*}] -endpoints_only -flat]
-set top_out [all_fanin -to [get_ports {pay_valid pay_data*}] -startpoints_only -flat]
-puts $summary "clock $tag top input registers: [arrivals {top inputs} [clock_pins_of $top_in]]"
-puts $summary "clock $tag top output registers: [arrivals {top outputs} [clock_pins_of $top_out]]"
-
+dict for {kind pins} [read_registers $::env(TOP_REGISTERS) ""] {
+  puts $summary "clock $tag top $kind registers: [arrivals "top $kind" $pins]"
+}
 foreach engine $engines {
-  set inputs [get_pins $engine/in_* -filter "direction == input"]
-  set outputs [get_pins $engine/* -filter "direction == output"]
-  set inside_in [all_fanout -from $inputs -endpoints_only -flat]
-  set outside_in [all_fanin -to $inputs -startpoints_only -flat]
-  set inside_out [all_fanin -to $outputs -startpoints_only -flat]
-  set outside_out [all_fanout -from $outputs -endpoints_only -flat]
-  puts $summary "clock $tag $engine input registers: [arrivals $engine [clock_pins_of $inside_in]]"
-  puts $summary "clock $tag $engine output registers: [arrivals $engine [clock_pins_of $inside_out]]"
-  puts $summary "clock $tag top registers driving $engine: [arrivals $engine [clock_pins_of $outside_in]]"
-  puts $summary "clock $tag top registers taking $engine: [arrivals $engine [clock_pins_of $outside_out]]"
+  dict for {kind pins} [read_registers $::env(ENGINE_REGISTERS) $engine/] {
+    puts $summary "clock $tag $engine $kind registers: [arrivals "$engine $kind" $pins]"
+  }
 }
 close $summary
 

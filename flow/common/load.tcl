@@ -43,6 +43,12 @@ if {[info exists ::env(ESTIMATE_HOOK)]} {
 }
 set_dont_use $::env(DONT_USE)
 
+# Options of repair_design that the router adds to OpenROAD's, such as buffering the nets of
+# ports under case analysis (scan_en)
+if {![info exists ::env(REPAIR_DESIGN_ARGS)]} {
+  set ::env(REPAIR_DESIGN_ARGS) ""
+}
+
 # Saves the stage's database, and a DEF where a later tool needs one
 proc save_stage {{def ""}} {
   write_db $::env(STAGE_OUT)

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout, then setup
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 

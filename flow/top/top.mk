@@ -85,7 +85,7 @@ TOP_LIB_FF = $(KIT_LIB_FF) $(KIT_LIB_DIR)/fakeram_256x128.lib $(ENGINE_LIB_FF)
 TOP_CORNERS := KIT_LIB_FAST="$(TOP_LIB_FF)" HOLD_MARGIN=10
 TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
            CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60
-TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.2
+TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 LAYER_ADJUSTMENT=0.2
 TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(ENGINE_LIB_FF)
 
 .PHONY: cts-top groute-top route-top eco-top final-top gds-top
@@ -123,10 +123,11 @@ gds-top: final-top gds-engine
 
 # Flat timing of the routed levels together, a session for each mode and corner
 FLAT := $(BUILD)/flat
-flat_session = env KIT_LEF="$(TOP_LEF)" KIT_LIB="$(1) $(KIT_LIB_DIR)/fakeram_256x128.lib" \
+flat_session = env KIT_LEF="$(KIT_LEF) $(KIT)/lef/fakeram_256x128.lef" KIT_LIB="$(1) $(KIT_LIB_DIR)/fakeram_256x128.lib" \
                FLAT_CORNER=$(2) FLAT_MODE=$(3) FLOW_SDC=constraints/$(TOP)/$(3).sdc \
                TOP_NETLIST=$(T)/6_final.v TOP_SPEF=$(T)/6_final.spef \
                ENGINE_NETLIST=$(E)/6_final.v ENGINE_SPEF=$(E)/6_final.spef FLAT_OUT=$(FLAT)/$(3)_$(2) \
+               TOP_REGISTERS=$(T)/reports/port_registers.txt ENGINE_REGISTERS=$(E)/reports/port_registers.txt \
                $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/$(3)_$(2).log 2>&1 \
                || { tail -20 $(FLAT)/$(3)_$(2).log; exit 1; }
 

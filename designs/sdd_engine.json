@@ -58,7 +58,8 @@
   "inc": [],
   "data": [
    "tests/cases/stream",
-   "tests/cases/stream_alt"
+   "tests/cases/stream_alt",
+   "tests/cases/configs"
   ],
   "instance": "dut.u_engine0",
   "timescale": "1ns/1ps",

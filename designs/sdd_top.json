@@ -70,7 +70,8 @@
   "inc": [],
   "data": [
    "tests/cases/stream",
-   "tests/cases/stream_alt"
+   "tests/cases/stream_alt",
+   "tests/cases/configs"
   ],
   "timescale": "1ns/1ps",
   "plusargs": [

@@ -25,10 +25,7 @@ module sdd_tb;
   // Reset lengths and clock-domain margins
   localparam int MAIN_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
-  localparam int FIRST_BEAT_AFTER = 2;
-  localparam int FIRST_REQUEST_AFTER = 2;
-  localparam int MAIN_GRACE_EDGES = 2;
-  localparam int REG_GRACE_EDGES = 2;
+  localparam int SYNC_EDGES = 2;
   localparam int SIMPLE_ACK_EDGES = 2;
   localparam int COUNTER_ACK_EDGES = 5;
   localparam int CONFIG_FOLLOW_CYCLES = 4;
@@ -44,6 +41,11 @@ module sdd_tb;
   // Vector streams
   localparam int STREAM_BEATS = 512;
   localparam int STREAM_CODEWORDS = STREAM_BEATS * 3 / 2;
+  localparam int STREAMS = 3;
+
+  // The configs stream: segments of 16 beats, each with its own configuration
+  localparam int SEGMENTS = 32;
+  localparam int SEGMENT_BEATS = STREAM_BEATS / SEGMENTS;
 
   // rst_n rising within a synchronizer flop's window: the bench moves it this far to either side of the edge
   localparam real RELEASE_SKEW_NS = 0.010;
@@ -103,16 +105,18 @@ module sdd_tb;
   real reg_period_ns = 4.0;
   real reg_offset_ns;
 
-  // Vectors: index 0 is the default configuration, 1 the alternative one
-  logic [BEAT_BITS-1:0] beats [2][STREAM_BEATS];
-  logic [PAYLOAD_BITS-1:0] payloads [2][STREAM_CODEWORDS];
-  logic [STATS_BITS-1:0] stats [2][STREAM_CODEWORDS];
+  // Vectors: index 0 is the default configuration, 1 the alternative one, 2 the configs stream
+  logic [BEAT_BITS-1:0] beats [STREAMS][STREAM_BEATS];
+  logic [PAYLOAD_BITS-1:0] payloads [STREAMS][STREAM_CODEWORDS];
+  logic [STATS_BITS-1:0] stats [STREAMS][STREAM_CODEWORDS];
   logic [BEAT_BITS-1:0] load_beats [STREAM_BEATS];
   logic [PAYLOAD_BITS-1:0] load_payloads [STREAM_CODEWORDS];
   logic [STATS_BITS-1:0] load_stats [STREAM_CODEWORDS];
   logic [31:0] config_alt [4];
   logic [31:0] alt_writes [8];
   logic [31:0] config_now [4];
+  logic [31:0] segment_writes [8 * SEGMENTS];
+  logic [31:0] segment_config [SEGMENTS][4];
 
   // Bookkeeping
   int errors = 0;
@@ -120,6 +124,12 @@ module sdd_tb;
   int reg_cycle = 0;
   logic [31:0] random_state = 32'h1234_5678;
   logic [BEAT_BITS-1:0] filler;
+
+  // Edges from a reset pin to its domain: the synchronizer's two, none in test mode
+  int first_beat_after = SYNC_EDGES;
+  int first_request_after = SYNC_EDGES;
+  int main_grace_edges = SYNC_EDGES;
+  int reg_grace_edges = SYNC_EDGES;
 
   // Main domain state as the documents define it
   bit main_up = 1'b0;
@@ -196,6 +206,7 @@ module sdd_tb;
   bit last_acked = 1'b0;
   bit transfer_write = 1'b0;
   bit transfer_counter = 1'b0;
+  int transfer_epoch = 0;
   logic [31:0] ack_data;
   real ack_time = 0.0;
   real transfer_start_time = 0.0;
@@ -280,8 +291,8 @@ module sdd_tb;
 
   task automatic main_reset_release();
     rst_n = 1'b1;
-    accept_from = cycle + 1 + FIRST_BEAT_AFTER;
-    main_end_time = $realtime + (real'(FIRST_BEAT_AFTER) + 0.5) * period_ns;
+    accept_from = cycle + 1 + first_beat_after;
+    main_end_time = $realtime + (real'(first_beat_after) + 0.5) * period_ns;
     restart_book();
     main_up = 1'b1;
     main_ever_up = 1'b1;
@@ -306,7 +317,7 @@ module sdd_tb;
 
   task automatic reg_reset_release();
     reg_rst_n = 1'b1;
-    request_from = reg_cycle + 1 + FIRST_REQUEST_AFTER;
+    request_from = reg_cycle + 1 + first_request_after;
     reg_up = 1'b1;
     reg_ever_up = 1'b1;
   endtask
@@ -472,7 +483,7 @@ module sdd_tb;
     end else if (pay_valid === 1'b1) begin
       if (!main_ever_up) begin
         // random start state before the first reset has acted
-      end else if (!main_up && edge_number > main_fall_edge + MAIN_GRACE_EDGES) begin
+      end else if (!main_up && edge_number > main_fall_edge + main_grace_edges) begin
         fail("pay_valid during the main reset");
       end else if (main_up && edge_number < accept_from) begin
         fail("pay_valid before the main reset has ended");
@@ -569,7 +580,7 @@ module sdd_tb;
     if (!main_ever_up) begin
       return 1'b0;
     end
-    return when >= main_fall_time + MAIN_GRACE_EDGES * period_ns + 3.0 * reg_period_ns && when < main_end_time - period_ns;
+    return when >= main_fall_time + main_grace_edges * period_ns + 3.0 * reg_period_ns && when < main_end_time - period_ns;
   endfunction
 
   // A counter read may be late if a main reset, or STATUS still showing one, overlaps it
@@ -593,7 +604,8 @@ module sdd_tb;
     if (reg_up && !ack && rp_rdata !== 32'h0) begin
       fail($sformatf("rp_rdata is %h while rp_ack is 0", rp_rdata));
     end
-    if (reg_up && transfer_open && !ack && edge_number == expected_edge && !counter_read_excused()) begin
+    if (reg_up && transfer_open && transfer_epoch == reg_epoch && !ack && edge_number == expected_edge
+        && !counter_read_excused()) begin
       fail($sformatf("no rp_ack at edge R+%0d for the transfer at %h (write %0d)", expected_edge - transfer_edge,
                      rp_addr, transfer_write));
     end
@@ -601,7 +613,7 @@ module sdd_tb;
       if (previous_ack) begin
         fail("rp_ack high in two consecutive cycles");
       end
-      if (!reg_up && edge_number > reg_fall_edge + REG_GRACE_EDGES) begin
+      if (!reg_up && edge_number > reg_fall_edge + reg_grace_edges) begin
         fail("rp_ack during the register reset");
       end else if (reg_up && edge_number <= request_from) begin
         fail("rp_ack before a transfer could start after the register reset");
@@ -642,7 +654,9 @@ module sdd_tb;
                               input bit already_stepped = 1'b0);
     int count_before;
     int waited;
+    int epoch;
     last_acked = 1'b0;
+    epoch = reg_epoch;
     if (already_stepped) begin
       #0.05;
     end else begin
@@ -659,13 +673,15 @@ module sdd_tb;
     transfer_write = write;
     transfer_counter = !write && is_counter(address);
     transfer_edge = reg_cycle + 1;
+    transfer_epoch = reg_epoch;
     transfer_start_time = $realtime;
     count_before = ack_count;
     waited = 0;
     read_data = 'x;
     while (ack_count == count_before) begin
       host_step();
-      if (!reg_up && reg_cycle + 1 > reg_fall_edge + REG_GRACE_EDGES) begin
+      // A register reset aborts the transfer, also one short enough to have ended already (test mode)
+      if (reg_epoch != epoch && (reg_up || reg_cycle + 1 > reg_fall_edge + reg_grace_edges)) begin
         rp_req = 1'b0;
         transfer_open = 1'b0;
         return;
@@ -846,12 +862,12 @@ module sdd_tb;
     main_reset_assert();
     release_edge = main_fall_edge + length;
     drive_force_from = release_edge - 2;
-    drive_force_to = release_edge + FIRST_BEAT_AFTER + 1;
+    drive_force_to = release_edge + first_beat_after + 1;
     repeat (length) @(negedge clk);
     if (cycle + 1 != release_edge) begin
       fail("bench reset timing");
     end
-    drive_origin = release_edge + FIRST_BEAT_AFTER;
+    drive_origin = release_edge + first_beat_after;
     drive_stream = config_stream() < 0 ? 0 : config_stream();
     main_reset_release();
     if (access_after) begin
@@ -868,7 +884,7 @@ module sdd_tb;
     main_reset_assert();
     edge_n = main_fall_edge + length;
     drive_quiet_from = edge_n;
-    drive_quiet_to = edge_n + FIRST_BEAT_AFTER + RELEASE_SPREAD - 1;
+    drive_quiet_to = edge_n + first_beat_after + RELEASE_SPREAD - 1;
     repeat (length) @(negedge clk);
     if (cycle + 1 != edge_n) begin
       fail("bench reset timing");
@@ -879,7 +895,7 @@ module sdd_tb;
     #(period_ns / 2.0 + (late ? RELEASE_SKEW_NS : -RELEASE_SKEW_NS));
     main_reset_release();
     main_end_time = edge_n_time + real'(accept_from - edge_n) * period_ns;
-    if (accept_from != edge_n + FIRST_BEAT_AFTER + (late ? RELEASE_SPREAD : 0)) begin
+    if (accept_from != edge_n + first_beat_after + (late ? RELEASE_SPREAD : 0)) begin
       fail("bench release timing");
     end
     if (late) begin
@@ -895,7 +911,7 @@ module sdd_tb;
     logic [31:0] expected;
     int delivered_before;
     reg_reset(REG_RESET_CYCLES);
-    repeat (FIRST_REQUEST_AFTER - 1) @(negedge reg_clk);
+    repeat (first_request_after - 1) @(negedge reg_clk);
     expected = 32'h0;
     if (address == ADDR_TRANS) begin
       expected = CONFIG_DEFAULT[0];
@@ -1052,6 +1068,9 @@ module sdd_tb;
     stop_traffic();
     drain(400, "registers");
     expect_counters(0, 0, "registers");
+
+    test_configurations();
+    expect_counters(0, 0, "configurations");
   endtask
 
   task automatic test_main_reset();
@@ -1113,7 +1132,7 @@ module sdd_tb;
       end
       begin
         wait_cycles(200);
-        drive_origin = cycle + 1 + FIRST_BEAT_AFTER;
+        drive_origin = cycle + 1 + first_beat_after;
         drive_stream = config_stream();
         main_reset_release();
       end
@@ -1248,6 +1267,8 @@ module sdd_tb;
     decode_check(128, 1'b1, "defaults after a register reset inside a main reset");
     expect_counters(0, 0, "both resets");
     expect_config_registers("both resets");
+
+    test_test_mode();
   endtask
 
   // Main resets in traffic whose release is resolved at the earliest and at the latest edge. Every codeword
@@ -1498,6 +1519,90 @@ module sdd_tb;
     expect_counters(int'(staged_after), int'(staged_after), "lane after a burst");
   endtask
 
+  // Each segment of the configs stream decodes under its own register values. The statistics counters are
+  // read after every segment, since the port shows only the payloads.
+  task automatic test_configurations();
+    int limit;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      write_config(segment_config[segment], 0);
+      settle();
+      start_traffic(2, segment * SEGMENT_BEATS, 1);
+      limit = accepted_beats + SEGMENT_BEATS;
+      drive_beat_limit = limit;
+      while (accepted_beats < limit) begin
+        @(negedge clk);
+      end
+      stop_traffic();
+      drain(300, $sformatf("configuration segment %0d", segment));
+      expect_register(ADDR_CORR_BITS, 32'(corrected_sum), $sformatf("configuration segment %0d: CORR_BITS", segment));
+      expect_register(ADDR_PARITY_FAIL, 32'(failed_sum), $sformatf("configuration segment %0d: PARITY_FAIL", segment));
+    end
+    write_config(CONFIG_DEFAULT, 0);
+  endtask
+
+  // Test mode bypasses the reset synchronizers, so each reset pin acts on its own domain at the next edge
+  task automatic test_test_mode();
+    logic [31:0] seen;
+    @(negedge clk);
+    test_mode = 1'b1;
+    first_beat_after = 0;
+    first_request_after = 0;
+    main_grace_edges = 0;
+    reg_grace_edges = 0;
+
+    // Main resets in traffic: pay_valid falls at the first edge that samples rst_n low, and the beat at
+    // the first edge that samples it high starts a pair
+    start_traffic(0, 0, 1);
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(250 + random_below(16));
+      main_reset_in_traffic(MAIN_RESET_CYCLES, 1'b0, $sformatf("test mode main reset %0d", i));
+    end
+    wait_cycles(300);
+    stop_traffic();
+    drain(400, "test mode main resets");
+    expect_counters(0, 0, "test mode main resets");
+
+    // A register reset of one edge clears the register file, and a request at the next edge starts a transfer
+    reg_write(ADDR_TRANS, config_alt[0]);
+    reg_reset(1);
+    reg_transfer(1'b0, ADDR_TRANS, 32'h0, seen, 1'b0, 40, 1'b1);
+    if (!last_acked || seen !== CONFIG_DEFAULT[0]) begin
+      fail($sformatf("TRANS read at the edge after a test mode register reset: acknowledged %0d, value %h", last_acked, seen));
+    end
+
+    // One edge of register reset while a counter read waits for its acknowledge. The next counter read, at
+    // the following edge, must not take the old acknowledge for its own.
+    for (int offset = 2; offset <= 3; offset++) begin
+      fork
+        reg_read(ADDR_CW_COUNT, seen);
+        begin
+          wait (transfer_open);
+          repeat (offset) @(negedge reg_clk);
+          reg_reset(1);
+        end
+      join
+      if (last_acked) begin
+        fail("counter read acknowledged across a test mode register reset");
+      end
+      reg_transfer(1'b0, ADDR_CW_COUNT, 32'h0, seen, 1'b0, 40, 1'b1);
+      if (!last_acked || seen !== 32'(delivered)) begin
+        fail($sformatf("CW_COUNT read at the edge after a test mode register reset: acknowledged %0d, value %0d",
+                       last_acked, seen));
+      end
+    end
+
+    // Back to functional mode
+    @(negedge clk);
+    test_mode = 1'b0;
+    first_beat_after = SYNC_EDGES;
+    first_request_after = SYNC_EDGES;
+    main_grace_edges = SYNC_EDGES;
+    reg_grace_edges = SYNC_EDGES;
+    settle();
+    expect_config_registers("functional mode after test mode");
+    decode_check(128, 1'b1, "functional mode after test mode");
+  endtask
+
   // Vectors
   task automatic load_vectors();
     $readmemh("tests/cases/stream/beats.hex", load_beats);
@@ -1512,6 +1617,13 @@ module sdd_tb;
     beats[1] = load_beats;
     payloads[1] = load_payloads;
     stats[1] = load_stats;
+    $readmemh("tests/cases/configs/beats.hex", load_beats);
+    $readmemh("tests/cases/configs/payloads.hex", load_payloads);
+    $readmemh("tests/cases/configs/stats.hex", load_stats);
+    beats[2] = load_beats;
+    payloads[2] = load_payloads;
+    stats[2] = load_stats;
+    $readmemh("tests/cases/configs/regs.hex", segment_writes);
     $readmemh("tests/cases/stream_alt/regs.hex", alt_writes);
     config_alt = CONFIG_DEFAULT;
     for (int i = 0; i < 8; i += 2) begin
@@ -1521,7 +1633,22 @@ module sdd_tb;
         config_alt[alt_writes[i][3:2]] = alt_writes[i + 1];
       end
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      segment_config[segment] = CONFIG_DEFAULT;
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] address;
+        logic [31:0] data;
+        address = segment_writes[8 * segment + 2 * i];
+        data = segment_writes[8 * segment + 2 * i + 1];
+        if ($isunknown(address) || $isunknown(data) || address != 32'(ADDR_TRANS + 16'(4 * i))
+            || (data & ~CONFIG_MASK[i]) != 32'h0) begin
+          fail($sformatf("configs register write %0d of segment %0d is missing or malformed", i, segment));
+        end else begin
+          segment_config[segment][i] = data;
+        end
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
       for (int i = 0; i < STREAM_BEATS; i++) begin
         if ($isunknown(beats[s][i])) begin
           fail($sformatf("vector beat %0d of stream %0d is missing", i, s));

@@ -17,7 +17,7 @@ libs=()
 for lib in $EQCHECK_LIBS; do
   case $lib in
     *.gz) plain=$inputs/lib/$(basename "$lib" .gz); gunzip -c "$lib" > "$plain"; libs+=("$plain") ;;
-    *) libs+=("$lib") ;;
+    *) libs+=("$(realpath "$lib")") ;;
   esac
 done
 
@@ -42,6 +42,7 @@ clock: [$EQCHECK_CLOCKS]
 constants: {$EQCHECK_CONSTANTS}
 reset: {$EQCHECK_RESET}
 reset_cycles: $EQCHECK_RESET_CYCLES
+${EQCHECK_CONTROL_RULE:+control_rule: $EQCHECK_CONTROL_RULE}
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'

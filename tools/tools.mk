@@ -18,9 +18,20 @@ EQCHECK_CLOCKS ?= 'clk'
 EQCHECK_RESET ?= rst_n: 0
 EQCHECK_RESET_CYCLES ?= 4
 EQUIVALENCE_SCRIPT = tools/equivalence.sh
-EQUIVALENCE = env EQCHECK_LIBS="$(KIT_LIB_SS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
-              EQCHECK_CLOCKS="$(EQCHECK_CLOCKS)" EQCHECK_CONSTANTS="scan_en: 0" \
+EQCHECK_CONSTANTS ?= scan_en: 0
+EQCHECK_LIBS ?= $(KIT_LIB_SS)
+# With two clocks the control rule is off: crossings are sign-off's crossings check
+EQCHECK_CONTROL_RULE ?=
+EQUIVALENCE = env EQCHECK_LIBS="$(EQCHECK_LIBS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
+              EQCHECK_CLOCKS="$(EQCHECK_CLOCKS)" EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" \
+              EQCHECK_CONTROL_RULE=$(EQCHECK_CONTROL_RULE) \
               EQCHECK_RESET="$(EQCHECK_RESET)" EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/equivalence.sh
+
+# The top level: both clocks and resets, test_mode off, the engines and SRAMs as boxes
+EQUIVALENCE_TOP = env EQCHECK_LIBS="$(TOP_LIB_SS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
+                  EQCHECK_CLOCKS="'clk', 'reg_clk'" EQCHECK_CONSTANTS="scan_en: 0, test_mode: 0" \
+                  EQCHECK_CONTROL_RULE=off EQCHECK_RESET="rst_n: 0, reg_rst_n: 0" \
+                  EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/equivalence.sh
 
 # Version lines for the signature of every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/null; eqcheck --version 2>/dev/null)

@@ -131,7 +131,7 @@ slack-top: final-top
 # The continuous-integration run (the README's test command). Each step stops the run on a
 # failure, so reaching the end means every step passed.
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
-           final-top slack-top check-top scan-shift-top flat-timing early-engine early-top \
+           final-top slack-top check-top equivalence-top scan-shift-top flat-timing early-engine early-top \
            bench-simulator xcheck bench-engine bench-top
 ci:
 	@passed=0; \

@@ -6,13 +6,20 @@ Run as: klayout -zz -r scripts/def2gds.py -rd tech=LYT -rd def=DEF -rd out=GDS
 Cells named in abstract (memories without a drawn layout) keep no shapes of their own; any
 other cell that no GDS provides fails the run.
 """
+import os
 import sys
 import pya
 
 tech_file = tech  # noqa: F821 (set by -rd)
 def_file = globals()["def"]
-lef_files = lefs.split()  # noqa: F821
-gds_files = gds.split()  # noqa: F821
+# The reader takes relative LEF paths from the DEF's folder, and a LEF that it cannot find only
+# warns and leaves a macro of no size, so a mirrored block lands off its place.
+lef_files = [os.path.abspath(name) for name in lefs.split()]  # noqa: F821
+gds_files = [os.path.abspath(name) for name in gds.split()]  # noqa: F821
+for name in lef_files + gds_files:
+    if not os.path.isfile(name):
+        print("def2gds: no file " + name, file=sys.stderr)
+        sys.exit(1)
 abstract_cells = set(globals().get("abstract", "").split())
 
 technology = pya.Technology()
@@ -52,5 +59,10 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
+# Supply straps end a few nanometres past the die, a misplaced block by its whole size
+outline = top.dbbox()
+if outline.left < -1.0 or outline.bottom < -1.0:
+    print("def2gds: the layout reaches outside the die (%s)" % outline, file=sys.stderr)
+    sys.exit(1)
 layout.write(out)  # noqa: F821
 print("def2gds: wrote %s, top %s, %d cells" % (out, top.name, layout.cells()))  # noqa: F821

@@ -143,3 +143,17 @@ flat-timing: final-top final-engine
 	$(call stage,$(FLAT)/shift_ff.stamp,$(T)/6_final.stamp $(E)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
 	  $(FLAT)/shift_ff.summary.txt,$(call flat_session,$(KIT_LIB_FF),ff,shift))
 	python3 scripts/check_flat_timing.py $(FLAT)
+
+# The routed netlist against the RTL, in functional mode: scan_en and test_mode low, scan_out left out
+.PHONY: netlist-top equivalence-top
+netlist-top: final-top
+	$(call stage,$(T)/6_final_netlist.stamp,$(T)/6_final.stamp $(TOP_LOAD) flow/common/netlist.tcl,\
+	  $(T)/equivalence/in/net.v,\
+	  $(call top_layout,../common/netlist.tcl,6_final.odb,6_final_netlist.odb,\
+	  NETLIST_OUT=$(T)/6_final_netlist.v FUNCTIONAL_OUT=$(T)/equivalence/in/net.v SCAN_OUTPUTS="scan_out*"))
+
+equivalence-top: netlist-top
+	$(call stage,$(T)/equivalence/equivalence.stamp,$(T)/6_final_netlist.stamp $(TOP_SYNTH_RTL) $(EQUIVALENCE_SCRIPT),\
+	  $(T)/equivalence/report.json,\
+	  $(EQUIVALENCE_TOP) $(TOP) $(T)/equivalence $(T)/synth/stages "$(TOP_SYNTH_RTL)" > $(T)/logs/equivalence.log 2>&1 \
+	  || { tail -20 $(T)/logs/equivalence.log; exit 1; })

@@ -418,7 +418,7 @@ the two reorder macros (16.72 x 84 um) with the east edge, both near the
 spine. The partitions came out taller than the plan's 140 um, so the die is
 365 um tall rather than 350 um. Pins on the west, south and east edges are
 still placed below 332 um, so that the stepping's strip off the north edge
-moves none of them. The stepping's outline is derived again at RTL freeze.
+moves none of them. The stepping's outline is derived in the section on RTL freeze.
 
 The spine's longest forward hop, from the distributor to an east
 partition's pins, is about 600 um, which is why it has two stages. Both
@@ -627,3 +627,32 @@ Minimum reset lengths follow from this. ``rst_n`` must be low for 16
 enough to span three ``reg_clk`` cycles so that the register block's
 synchronizer always sees it. ``reg_rst_n`` must be low for 4 ``reg_clk``
 cycles: two for the synchronizer and two with the register block held.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c407b89. Both levels were routed and signed
+off from it, and the testbench, vectors, constraints and flow may still
+change. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and it is made as an ECO on the routed database
+as the requirements describe. The last changes before the freeze were the
+flush at the reorder limit (R18) and the decoder's unit-pair table, which
+sign-off's coverage check needed to build the testbench.
+
+The stepping is built from the same netlist. It takes a full-width strip of
+about 5% of the block's height off the north edge. With the spine kept at
+70.2 um and the partitions on the 0.27 um row grid, the outline becomes:
+
+================= ===================== =====================
+item              base                  stepping
+================= ===================== =====================
+die               734.02 x 365.04 um    734.02 x 346.68 um
+partition         317.0 x 147.42 um     317.0 x 138.24 um
+north strip       --                    18.36 um (5.0%)
+partition use     63.6% (routed)        about 68%
+================= ===================== =====================
+
+West, south and east pins stay below 332 um and keep their coordinates,
+and the north pins keep their order. The partition's cells fill about 68%
+of the shorter outline, against 61% planned for the base, so the stepping
+partition is the first place to look if it does not route.

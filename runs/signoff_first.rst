@@ -1,0 +1,82 @@
+First full sign-off of both levels
+==================================
+
+``signoff run`` ran in full on each level's routed layout: every check, in
+func and shift, at SS, TT and FF. Neither level says SIGNOFF PASS.
+
+Engine (run signoff-engine-1)
+-----------------------------
+
+The engine's layout of 029e577, with ``-j 6`` and ``--record``, took 64
+minutes and ended in SIGNOFF FAIL with 25 checks passed.
+
+::
+
+  PASS  slack        36 of 36 items passed, 1213 s
+  PASS  clocks       10 of 10 items passed
+  PASS  drc          3 of 3 items passed, 3704 s
+  PASS  ir           2 of 2 items passed, 3246 s
+  FAIL  electrical   11 of 13 items passed, 1197 s
+        fail slew/func/SS: 71 pins over; worst u_west.g_rank_gate[6].u_gate.u_icg/SE 0.4527 ns (at most 0.32)
+  FAIL  mutants      2 of 3 items passed, 3859 s
+        fail pending/all: nothing fails under the pending row sdd_engine:mutants:all: remove the row
+
+=========================== ==========================================
+figure                      value
+=========================== ==========================================
+setup slack, SS             +13.9 ps (func), +7,718 ps (shift)
+hold slack, FF              +8.2 ps (both modes)
+clock latency, skew         296 ps, 45 ps; port registers within 30 ps
+clock slew                  30.8 ps
+IR drop                     0.62% (4.3 mV)
+DRC                         0 beyond a stock block's classes (47,376 stock markers)
+power                       200.9 mW, 103.1 mW of it the eight SRAMs
+coverage                    99.4% of lines, 98.3% of branches
+mutants                     29 of 30, control 16 of 20
+cells                       85,594 synthesized, 107,906 placed
+=========================== ==========================================
+
+The mutant check caught more than the pending row claimed, because the
+testbench had improved while the run was going (``mutants-2``), so the row
+was removed. The electrical miss is the scan-enable net: both modes hold
+``scan_en`` by case analysis, so the repair after the tree never sees its
+slew, and the router's option that buffers case-analysed ports did not reach
+the 71 clock-gate SE pins behind the first buffers. It stands in
+``signoff/pending``; buffering that net with its case analysis lifted is the
+next fix.
+
+Top level (run signoff-top-1)
+-----------------------------
+
+A first top-level run on the layout of 029e577 was stopped after 70
+minutes, once the checks below had reported, because its GDS had the two
+mirrored engines 147.42 um below the die (the GDS merge had not found the
+engine's LEF, see 60c8dba):
+
+::
+
+  FAIL  structure    fail unread_input: 14 unread inputs not listed under [[allow]]
+  FAIL  crossings    fail reset/rst_n: rst_n reaches u_config.u_gate.u_icg.ENA, which is no flip-flop,
+                     rst_n reaches u_engine0.rst_n, which is no flip-flop and 786 more
+  FAIL  lvs          fail gds/cells: u_engine1 (sdd_engine) is not at its place in the GDS
+  FAIL  electrical   fail slew/func/SS: 15 pins over; worst load_slew25296/A 0.3225 ns (at most 0.32)
+  FAIL  slack        fail setup/func/SS: -0.031354 ns, u_staging...u_macro/rd_out[188] to u_distributor.g_stage[3].word_q[444]
+                     fail hold/shift/FF: -0.003336 ns, rst_n to u_reset_sync_main.first_q
+  FAIL  rtl          fail registers: 2062 of 12379 registers' next states differ from the RTL (u_collector, u_staging)
+  FAIL  clocks       fail port_skew/func/SS/clk: 0.054475 ns (at most 0.037), u_gearbox.beat_q[256]; 730 of 1010 port registers over
+
+It passed lock, size, design, placement, equiv, grid, parasitics, corners,
+bench, macros, coverage, routing, power, exceptions, constrained, sdc and
+gatesim. The unread inputs are now allowed with their reason, and eqcheck
+proves the routed top equal to the RTL, so the collector's and staging's
+registers are listed as re-encoded by synthesis; both checks then passed
+alone (``--only structure,rtl``). The GDS was streamed again with the
+engines in place, and signoff-top-1 ran in full on it.
+
+The staging SRAM's read path to the distributor (-31.4 ps on sign-off's
+extraction) is the one the first placement already showed: 240 ps of SRAM
+read, derated 10% as a typical-only view, then about 400 um of wire. The
+port-register skew is the top's clock tree, which spans about 320 ps
+because the partitions' clock pins must lead the top's registers by the
+engines' own insertion delay; the registers at the ports sit 40 to 55 ps
+from the mean.

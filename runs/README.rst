@@ -9,31 +9,32 @@ standard cells', taps' and macros' area with the utilization of the core,
 without filler and decap cells. Records of the runs are beside this file,
 and ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
-================== ============== ============ ========== ======== =========== ======== ======= =============== ============== ==========================
-run                commit         stage        WNS (ps)   TNS (ps) hold        overflow DRC     area (um2)      cells          record
-================== ============== ============ ========== ======== =========== ======== ======= =============== ============== ==========================
-engine-synth-24    before 5c497d3 synthesis    --         --       --          --       --      26,727          100,627        sdd_engine_first_placement
-engine-place-24    before 5c497d3 placement    +3.4       0        not run     not run  --      29,438 (71%)    107,217 placed sdd_engine_first_placement
-engine-synth       5c4e373        synthesis    --         --       --          --       --      --              85,602         sdd_engine_first_placement
-engine-place       5c4e373        placement    -10.1      -25.3    not run     0        --      27,538 (60.0%)  95,013 placed  sdd_engine_first_placement
-engine-route-trial 5c497d3, tree  global route -60.1      -636     not run     0        --      27,538 (60.0%)  95,013 placed  sdd_engine_first_placement
-top-place          5c4e373        placement    -3.5       -12.7    not run     0        --      204,638 (76.4%) 39,077 own     sdd_top_first_placement
-mutants-lane       c59c6ce        bench        --         --       --          --       --      --              --             mutants_first
-bench              63d323f        bench        --         --       --          --       --      --              --             mutants_first
-engine-route-1     144143a, tree  routed       +4.5       0        +8.0        0        0       28,862 (63%)    hold 9,927     sdd_engine_first_route
-signoff-engine-0   144143a, tree  sign-off     stopped    --       -20 (shift) --       --      --              --             sdd_engine_first_route
-engine-route       029e577        routed       +19.3      0        +9.5        0        0       29,196 (63.6%)  111,053 placed sdd_engine_first_route
-top-route-1        144143a, tree  routed       --         --       --          --       stopped --              --             sdd_top_first_route
-top-route-2        144143a, tree  routed       -7.8       -85.8    +9.6        0        7       206,152 (77%)   --             sdd_top_first_route
-top-route-3        144143a, tree  routed       -26.4      -4,270   +10.1       0        0       206,125 (77%)   --             sdd_top_first_route
-top-route-4        668adad, tree  routed       -3.5       -5.4     +6.5        0        0       205,688 (77%)   --             sdd_top_first_route
-top-route          029e577        routed       -25.5      -1,384.5 +3.9        0        0       206,180 (76.9%) 81,527 std     sdd_top_first_route
-flat-timing        029e577        flat         -60.1      -9,367.6 -19.5       --       --      --              --             checks_first
-coverage-top       c407b89        bench        --         --       --          --       --      --              --             sdd_engine_first_route
-signoff-engine-1   029e577        sign-off     +13.9      0        +8.2        --       0       29,103 (63.6%)  85,594 synth   signoff_first
-mutants-2          f92709c        bench        --         --       --          --       --      --              --             signoff_first
-signoff-top-1      60c8dba        sign-off     see record --       --          --       --      --              --             signoff_first
-================== ============== ============ ========== ======== =========== ======== ======= =============== ============== ==========================
+================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
+run                commit         stage        WNS (ps) TNS (ps) hold         overflow DRC        area (um2)      cells          record
+================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
+engine-synth-24    before 5c497d3 synthesis    --       --       --           --       --         26,727          100,627        sdd_engine_first_placement
+engine-place-24    before 5c497d3 placement    +3.4     0        not run      not run  --         29,438 (71%)    107,217 placed sdd_engine_first_placement
+engine-synth       5c4e373        synthesis    --       --       --           --       --         --              85,602         sdd_engine_first_placement
+engine-place       5c4e373        placement    -10.1    -25.3    not run      0        --         27,538 (60.0%)  95,013 placed  sdd_engine_first_placement
+engine-route-trial 5c497d3, tree  global route -60.1    -636     not run      0        --         27,538 (60.0%)  95,013 placed  sdd_engine_first_placement
+top-place          5c4e373        placement    -3.5     -12.7    not run      0        --         204,638 (76.4%) 39,077 own     sdd_top_first_placement
+mutants-lane       c59c6ce        bench        --       --       --           --       --         --              --             mutants_first
+bench              63d323f        bench        --       --       --           --       --         --              --             mutants_first
+engine-route-1     144143a, tree  routed       +4.5     0        +8.0         0        0          28,862 (63%)    hold 9,927     sdd_engine_first_route
+signoff-engine-0   144143a, tree  sign-off     stopped  --       -20 (shift)  --       --         --              --             sdd_engine_first_route
+engine-route       029e577        routed       +19.3    0        +9.5         0        0          29,196 (63.6%)  111,053 placed sdd_engine_first_route
+top-route-1        144143a, tree  routed       --       --       --           --       stopped    --              --             sdd_top_first_route
+top-route-2        144143a, tree  routed       -7.8     -85.8    +9.6         0        7          206,152 (77%)   --             sdd_top_first_route
+top-route-3        144143a, tree  routed       -26.4    -4,270   +10.1        0        0          206,125 (77%)   --             sdd_top_first_route
+top-route-4        668adad, tree  routed       -3.5     -5.4     +6.5         0        0          205,688 (77%)   --             sdd_top_first_route
+top-route          029e577        routed       -25.5    -1,384.5 +3.9         0        0          206,180 (76.9%) 81,527 std     sdd_top_first_route
+flat-timing        029e577        flat         -60.1    -9,367.6 -19.5        --       --         --              --             checks_first
+coverage-top       c407b89        bench        --       --       --           --       --         --              --             sdd_engine_first_route
+signoff-engine-1   029e577        sign-off     +13.9    0        +8.2         --       0          29,103 (63.6%)  85,594 synth   signoff_first
+mutants-2          f92709c        bench        --       --       --           --       --         --              --             signoff_first
+signoff-top-1      60c8dba        sign-off     -31.4    -268.8   -3.3 (shift) --       unfinished 206,180 (76.9%) --             signoff_first
+signoff-top-1b     60c8dba        sign-off     --       --       --           --       --         --              --             signoff_first
+================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
 with the engine's RTL as committed later; the runs marked "before 5c497d3" were made on working trees before the

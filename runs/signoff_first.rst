@@ -71,12 +71,40 @@ gatesim. The unread inputs are now allowed with their reason, and eqcheck
 proves the routed top equal to the RTL, so the collector's and staging's
 registers are listed as re-encoded by synthesis; both checks then passed
 alone (``--only structure,rtl``). The GDS was streamed again with the
-engines in place, and signoff-top-1 ran in full on it.
+engines in place, and signoff-top-1 ran on it (``-j 5``, ``--record``).
 
-The staging SRAM's read path to the distributor (-31.4 ps on sign-off's
-extraction) is the one the first placement already showed: 240 ps of SRAM
-read, derated 10% as a typical-only view, then about 400 um of wire. The
-port-register skew is the top's clock tree, which spans about 320 ps
-because the partitions' clock pins must lead the top's registers by the
-engines' own insertion delay; the registers at the ports sit 40 to 55 ps
-from the mean.
+Run signoff-top-1 passed lock, size, structure, design, placement, grid,
+equiv, parasitics, corners, coverage, macros, bench, power, rtl, lvs,
+routing, constrained and sdc, and failed these:
+
+::
+
+  FAIL  crossings    fail reset/rst_n: rst_n reaches u_config.u_gate.u_icg.ENA, which is no flip-flop, ... and 786 more
+  FAIL  electrical   fail slew/func/SS: 15 pins over; worst load_slew25296/A 0.3225 ns (at most 0.32)
+  FAIL  slack        fail setup/func/SS: -0.031354 ns, u_staging.g_bank[0].u_high.u_macro/rd_out[188] to u_distributor.g_stage[3].word_q[444]
+                     fail hold/shift/FF: -0.003336 ns, rst_n to u_reset_sync_main.first_q
+  FAIL  clocks       fail port_skew/func/SS/clk: 0.054475 ns (at most 0.037), u_gearbox.beat_q[256]; 730 of 1010 port registers over
+
+DRC did not finish. The top's GDS holds the four partitions, and the check
+cut it into 548 windows, of which 37 were done 24 minutes after they began
+on five cores: about six hours in all. The run was stopped there, and the
+checks that it had not yet reached (ir, mutants, gatesim, exceptions,
+levels and goals) were run on their own (``--only``, run signoff-top-1b);
+their results are below. The engine's own DRC found nothing beyond a stock
+block's classes, so the top's DRC mainly has the top's own cells, the
+partitions' edges and the straps over them left to show.
+
+The reset crossing fails although func holds test_mode at 0 by case
+analysis (and the crossing entries now list it as static): the check
+traces the raw reset through the synchronizers' test-mode bypass to every
+register that the synchronized reset clears. That is open. The staging
+SRAM's read path to the distributor (-31.4 ps on sign-off's extraction,
+-25.5 ps at the payload outputs on the flow's own) is the one the first
+placement already showed: 240 ps of SRAM read, derated 10% as a
+typical-only view, then about 400 um of wire. The port-register skew is the
+top's clock tree, which spans about 320 ps because the partitions' clock
+pins must lead the top's registers by the engines' own insertion delay; the
+registers at the ports sit 40 to 55 ps from the mean. A register stage
+beside the staging SRAMs, and a tree that builds the top's registers from a
+common trunk after the partitions' taps, are the next steps for these two;
+the first is an RTL change and now needs its reason from this report.

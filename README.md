@@ -18,9 +18,12 @@ routed engine is in `doc/images/sdd_engine_routed.png`.
 
 ## Status
 
-Both levels are routed, streamed to GDS and run through the full sign-off
-command in both modes (func and shift) at every corner. The design is
-**not signed off**: neither level's sign-off run says SIGNOFF PASS. Every
+Both levels are routed, streamed to GDS and run through the sign-off
+command in both modes (func and shift) at every corner. The engine's run
+is complete. The top's run has every check but DRC, which did not finish: it
+needs about six hours on this machine for the top's GDS with its four
+partitions. The design is **not signed off**: neither level's sign-off run
+says SIGNOFF PASS. Every
 miss stands in `signoff/pending` with its figure and cause, and the runs are
 recorded in `runs/`.
 
@@ -38,7 +41,10 @@ failing test.
 | Engine slew, capacitance, fanout | Liberty and SDC limits | **71 pins** of the scan-enable net over 0.32 ns | `signoff-engine-1` | 029e577 |
 | Engine IR drop | at most 1.5% | 0.62% | `signoff-engine-1` | 029e577 |
 | Engine DRC, LVS, routing | clean | 0 beyond a stock block's classes, LVS and router clean | `signoff-engine-1` | 029e577 |
-| Top sign-off (DRC, LVS, IR, clocks and the rest) | as locked | see `runs/signoff_first.rst` | `signoff-top-1` | 60c8dba |
+| Top setup and hold, sign-off's extraction | no negative slack | setup **-31.4 ps** (SS, staging read path), hold **-3.3 ps** (shift, FF) | `signoff-top-1` | 60c8dba |
+| Top port registers' clock arrival | within 37 ps of the mean | **54.5 ps** (SS), 40.7 ps (FF) | `signoff-top-1` | 60c8dba |
+| Top LVS, routing | clean | clean | `signoff-top-1` | 60c8dba |
+| Top DRC | nothing beyond a stock block's classes | **not completed** (37 of 548 windows) | `signoff-top-1` | 60c8dba |
 | Engine cells (synthesis) | about 70,000, at most 140,000 | 85,594 at NUM_TEST_PATTERNS 8 | `signoff-engine-1` | 029e577 |
 | Partition utilization | 61% | 63.6% | `engine-route` | 029e577 |
 | Top-level channels | at most 12 um | 11.99 um | `top-route` | 029e577 |

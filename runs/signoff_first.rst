@@ -89,8 +89,20 @@ DRC did not finish. The top's GDS holds the four partitions, and the check
 cut it into 548 windows, of which 37 were done 24 minutes after they began
 on five cores: about six hours in all. The run was stopped there, and the
 checks that it had not yet reached (ir, mutants, gatesim, exceptions,
-levels and goals) were run on their own (``--only``, run signoff-top-1b);
-their results are below. The engine's own DRC found nothing beyond a stock
+levels and goals) were run on their own (``--only``, run signoff-top-1b).
+Gatesim (24 of 24) and mutants (26 of 30, control 18 of 20) passed. IR
+drop failed:
+
+::
+
+  FAIL  ir           0 of 2 items passed, 2193 s
+        fail drop/VDD: 3.3733 % (at most 1.5), 23.6 mV at u_collector.g_port[0].u_reorder.u_macro (725.642, 259.536)
+        fail drop/VSS: 3.262 % (at most 1.5), 22.8 mV at u_collector.g_port[1].u_reorder.u_macro (725.642, 105.36)
+
+The worst drop is at the reorder SRAMs on the east edge, 12 mW each, which
+reach the feed points only through the M5 straps of their macro grid. The
+exceptions, levels and goals checks had not reported when the session
+ended and are not counted. The engine's own DRC found nothing beyond a stock
 block's classes, so the top's DRC mainly has the top's own cells, the
 partitions' edges and the straps over them left to show.
 

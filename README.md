@@ -20,9 +20,10 @@ routed engine is in `doc/images/sdd_engine_routed.png`.
 
 Both levels are routed, streamed to GDS and run through the sign-off
 command in both modes (func and shift) at every corner. The engine's run
-is complete. The top's run has every check but DRC, which did not finish: it
-needs about six hours on this machine for the top's GDS with its four
-partitions. The design is **not signed off**: neither level's sign-off run
+is complete. The top's run has every check but DRC, exceptions, levels and
+goals: DRC needs about six hours on this machine for the top's GDS with its
+four partitions, and the last three had not reported when the session's
+runs ended. The design is **not signed off**: neither level's sign-off run
 says SIGNOFF PASS. Every
 miss stands in `signoff/pending` with its figure and cause, and the runs are
 recorded in `runs/`.
@@ -39,7 +40,7 @@ failing test.
 | Top setup and hold, routed, own extraction | no negative slack | setup **-25.5 ps** (TNS -1384.5 ps), hold +3.9 ps | `top-route` | 029e577 |
 | Flat timing, both levels together | no negative slack | func SS setup **-60.1 ps**, func FF hold **-19.5 ps**, shift hold **-23.2 ps** (FF) | `flat-timing` | 029e577 |
 | Engine slew, capacitance, fanout | Liberty and SDC limits | **71 pins** of the scan-enable net over 0.32 ns | `signoff-engine-1` | 029e577 |
-| Engine IR drop | at most 1.5% | 0.62% | `signoff-engine-1` | 029e577 |
+| IR drop | at most 1.5% | 0.62% (engine), **3.37%** (top, at the reorder SRAMs) | `signoff-engine-1`, `signoff-top-1b` | 029e577, 60c8dba |
 | Engine DRC, LVS, routing | clean | 0 beyond a stock block's classes, LVS and router clean | `signoff-engine-1` | 029e577 |
 | Top setup and hold, sign-off's extraction | no negative slack | setup **-31.4 ps** (SS, staging read path), hold **-3.3 ps** (shift, FF) | `signoff-top-1` | 60c8dba |
 | Top port registers' clock arrival | within 37 ps of the mean | **54.5 ps** (SS), 40.7 ps (FF) | `signoff-top-1` | 60c8dba |
@@ -50,7 +51,7 @@ failing test.
 | Top-level channels | at most 12 um | 11.99 um | `top-route` | 029e577 |
 | SLVT share | at most 35% | 17.7% (engine), 10.2% (top) | `engine-route`, `top-route` | 029e577 |
 | Coverage, lines and branches | 90% | engine 99.4% and 98.3%, top 99.6% and 98.6% | `signoff-engine-1`, `coverage-top` | 029e577, c407b89 |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (engine), 26 of 30 (top) | `mutants-2` | f92709c |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (engine), 26 of 30 (top) | `mutants-2`, `signoff-top-1b` | f92709c, 60c8dba |
 | Mutants caught, control logic | 14 of 20 | 16 of 20 (engine), 18 of 20 (top) | `mutants-2` | f92709c |
 
 Runs are recorded in `runs/README.rst`, with a short record for each run

@@ -67,7 +67,7 @@ engine's LEF, see 60c8dba):
 
 It passed lock, size, design, placement, equiv, grid, parasitics, corners,
 bench, macros, coverage, routing, power, exceptions, constrained, sdc and
-gatesim. The unread inputs are now allowed with their reason, and eqcheck
+gatesim. The unread inputs are now allowed with their reason, and the equivalence check
 proves the routed top equal to the RTL, so the collector's and staging's
 registers are listed as re-encoded by synthesis; both checks then passed
 alone (``--only structure,rtl``). The GDS was streamed again with the

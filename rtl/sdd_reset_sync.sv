@@ -10,6 +10,7 @@ module sdd_reset_sync #(
 
   logic              first_q;
   logic [COPIES-1:0] copy_q;
+  logic              bypass_rst_n;
 
   // No asynchronous reset on these flops: the scan flops have none, so
   // assertion and release both pass through the two stages.
@@ -18,6 +19,15 @@ module sdd_reset_sync #(
     copy_q <= {COPIES{first_q}};
   end
 
-  assign rst_n = test_mode ? {COPIES{async_rst_n}} : copy_q;
+  // Test-mode bypass. The raw reset enters through this one gate with test_mode, so that
+  // test_mode low blocks it structurally: written as a mux, synthesis folded the raw reset
+  // into a redundant term of the mux cell that test_mode low does not block.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (async_rst_n),
+    .Y (bypass_rst_n)
+  );
+
+  assign rst_n = {COPIES{bypass_rst_n}} | (copy_q & {COPIES{~test_mode}});
 
 endmodule

@@ -1,4 +1,4 @@
-// Four-state reset check of sdd_top, read from the repository root with the PDK's clock-gate cell
+// Four-state reset check of sdd_top, read from the repository root with the kit's clock-gate and reset-bypass cells
 --top-module sdd_xcheck_tb
 rtl/sdd_pkg.sv
 rtl/engine/sdd_eng_pkg.sv

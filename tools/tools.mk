@@ -45,6 +45,7 @@ SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(B
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 # Four-state reset check
 SIMULATE_XCHECK = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(BUILD)/xcheck/cache
-SIMULATE_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and the reset bypass gate are the cells that the RTL instantiates
+SIMULATE_CELLS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 # A random start state for the design under test; \1 is the seed
 RANDOM_START = --two-state=random:\1 --two-state-module sdd_top

@@ -11,7 +11,7 @@ report_stage 4_cts_tree
 # Setup repair against the tree's arrivals. Hold waits for the global route: with the
 # placement's wire estimates the top's hold repair put up to eleven buffers on sample
 # inputs that the routed tree then passed with 65 ps to spare, and setup failed by them.
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 repair_timing -setup -repair_tns 100
 global_connect
 detailed_placement

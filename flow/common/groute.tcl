@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 reload_constraints
 report_stage 5_1_groute_first
 
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect

@@ -49,6 +49,22 @@ if {![info exists ::env(REPAIR_DESIGN_ARGS)]} {
   set ::env(REPAIR_DESIGN_ARGS) ""
 }
 
+# Design repair on every net. Sign-off judges slew on the nets that a mode holds by case
+# analysis too (scan_en, test_mode), and the timer leaves a constant net out of repair, so
+# the case analysis is lifted for the repair and the constraints are read again after it.
+# The margin covers the difference between the flow's parasitics and sign-off's.
+proc repair_design_all_nets {} {
+  set held [get_ports -quiet {scan_en test_mode}]
+  foreach port $held {
+    unset_case_analysis $port
+  }
+  repair_design -slew_margin 10 {*}$::env(REPAIR_DESIGN_ARGS)
+  read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Saves the stage's database, and a DEF where a later tool needs one
 proc save_stage {{def ""}} {
   write_db $::env(STAGE_OUT)

@@ -14,7 +14,7 @@ global_connect
 # Ports get a buffer each, and scan_en, which is held by case analysis in both modes, gets a tree.
 estimate_parasitics -placement
 buffer_ports
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 repair_timing -setup
 global_connect
 

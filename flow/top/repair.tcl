@@ -8,7 +8,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout, then setup
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 

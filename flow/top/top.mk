@@ -5,6 +5,8 @@ T := $(BUILD)/$(TOP)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
 TOP_SDC := constraints/$(TOP)/func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP)/shift.sdc
+# The layout flow's: functional mode with shift's hold check on rst_n
+TOP_FLOW_SDC := constraints/$(TOP)/flow.sdc
 TOP_LOAD := flow/common/load.tcl
 
 # The engine is a macro here, from the views of its placed layout. Synthesis reads the
@@ -20,7 +22,7 @@ TOP_LEF = $(KIT_LEF) $(KIT)/lef/fakeram_256x128.lef $(ENGINE_LEF)
 TOP_LIB_SS = $(KIT_LIB_SS) $(KIT_LIB_DIR)/fakeram_256x128.lib $(ENGINE_LIB_SS)
 
 top_layout = $(call layout_env,$(TOP)) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
-             NETLIST=$(T)/synth/synth.v FLOW_SDC=$(TOP_SDC) STAGE_IN=$(T)/$(2) STAGE_OUT=$(T)/$(3) $(4) \
+             NETLIST=$(T)/synth/synth.v FLOW_SDC=$(TOP_FLOW_SDC) STAGE_IN=$(T)/$(2) STAGE_OUT=$(T)/$(3) $(4) \
              $(LAYOUT) flow/top/$(1) > $(T)/logs/$(basename $(3)).log 2>&1 \
              || { tail -20 $(T)/logs/$(basename $(3)).log; exit 1; }
 
@@ -31,13 +33,13 @@ synth-top: $(TOP_ABSTRACT_TARGET)
 	@mkdir -p $(T)/logs
 	$(call stage,$(T)/synth/stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(ENGINE_LIB_SS) tools/synth.tcl,$(T)/synth/synth.v,\
 	  env SYNTH_TOP=$(TOP) SYNTH_OUT=$(T)/synth SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_RESET="rst_n reg_rst_n" SYNTH_CLOCK_GATES="*u_icg" \
+	  SYNTH_RESET="rst_n reg_rst_n" SYNTH_CLOCK_GATES="*u_icg *u_bypass" \
 	  $(let KIT_LEF,$(TOP_LEF),$(let KIT_LIB_SS,$(TOP_LIB_SS),$(SYNTHESIZE))) > $(T)/logs/synth.log 2>&1 \
 	  || { tail -20 $(T)/logs/synth.log; exit 1; })
 	@grep -h "FLOW-040" $(T)/logs/synth.log || true
 
 floorplan-top: synth-top
-	$(call stage,$(T)/1_floorplan.stamp,$(T)/synth/stamp $(ENGINE_LEF) $(TOP_SDC) $(TOP_LOAD) flow/top/floorplan.tcl,\
+	$(call stage,$(T)/1_floorplan.stamp,$(T)/synth/stamp $(ENGINE_LEF) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_LOAD) flow/top/floorplan.tcl,\
 	  $(T)/1_floorplan.odb,$(call top_layout,floorplan.tcl,synth/synth.v,1_floorplan.odb))
 	@grep -h "^die" $(T)/logs/1_floorplan.log || true
 
@@ -86,7 +88,7 @@ TOP_CORNERS := KIT_LIB_FAST="$(TOP_LIB_FF)" HOLD_MARGIN=10
 TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
            CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60
 TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 LAYER_ADJUSTMENT=0.2
-TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(ENGINE_LIB_FF)
+TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(TOP_FLOW_SDC) $(ENGINE_LIB_FF)
 
 .PHONY: cts-top groute-top route-top eco-top final-top gds-top
 

@@ -1,16 +1,19 @@
 # Tool commands and their options; the Makefile reaches the tools only through these
 THREADS ?= 4
+# Synthesis, layout and equivalence run on a pinned thread count: a stage's result, and its
+# signature, follow the count.
+FLOW_THREADS := 8
 
 # Synthesis; scan flops come only from the swap after the floorplan
 SYNTH_EFFORT ?= medium
-SYNTHESIZE = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+SYNTHESIZE = env SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
              SYNTH_DONT_USE="$(DONT_USE) SDF*" \
              SYNTH_LEF="$(KIT_LEF)" SYNTH_LIB="$(KIT_LIB_SS)" \
              gatesyn tools/synth.tcl
 
 # Place and route; the stage script is the last word
 ROUTED_REPAIR = tools/hooks/routed_repair.tcl
-LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) REPAIR_DESIGN_ARGS=-case_ports laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) REPAIR_DESIGN_ARGS=-case_ports laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
 # Equivalence of a level: every clock of the level, scan held off
 EQCHECK_WALL ?= 3600
@@ -22,13 +25,13 @@ EQCHECK_CONSTANTS ?= scan_en: 0
 EQCHECK_LIBS ?= $(KIT_LIB_SS)
 # With two clocks the control rule is off: crossings are sign-off's crossings check
 EQCHECK_CONTROL_RULE ?=
-EQUIVALENCE = env EQCHECK_LIBS="$(EQCHECK_LIBS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
+EQUIVALENCE = env EQCHECK_LIBS="$(EQCHECK_LIBS)" EQCHECK_THREADS=$(FLOW_THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
               EQCHECK_CLOCKS="$(EQCHECK_CLOCKS)" EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" \
               EQCHECK_CONTROL_RULE=$(EQCHECK_CONTROL_RULE) \
               EQCHECK_RESET="$(EQCHECK_RESET)" EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/equivalence.sh
 
 # The top level: both clocks and resets, test_mode off, the engines and SRAMs as boxes
-EQUIVALENCE_TOP = env EQCHECK_LIBS="$(TOP_LIB_SS)" EQCHECK_THREADS=$(THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
+EQUIVALENCE_TOP = env EQCHECK_LIBS="$(TOP_LIB_SS)" EQCHECK_THREADS=$(FLOW_THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
                   EQCHECK_CLOCKS="'clk', 'reg_clk'" EQCHECK_CONSTANTS="scan_en: 0, test_mode: 0" \
                   EQCHECK_CONTROL_RULE=off EQCHECK_RESET="rst_n: 0, reg_rst_n: 0" \
                   EQCHECK_RESET_CYCLES=$(EQCHECK_RESET_CYCLES) tools/equivalence.sh

@@ -8,12 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top-level cells
 # M1 and M2 rails, M5 and M6 straps over the top's own rows, and M7 straps over the whole
 # die. The M7 straps are the block's supply pins, where the chip's M8 straps will cross them.
-# M5 and M6 stand at the engine's pitch of 5.4 um: at 10.8 um the static drop in the west
-# and east columns, whose logic switches with every beat, reached 2.5% against 1.5%.
+# M6 stands at the engine's pitch of 5.4 um: at 10.8 um the static drop in the west and
+# east columns, whose logic switches with every beat, reached 2.5% against 1.5%. M5 keeps
+# 10.8 um, since the register port's 85 pins in the 11 um spine channel need its tracks.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}

@@ -148,3 +148,8 @@ foreach entry $::hung {
   puts "clock tree: [$inst getName] from [$feed getName], [format %.1f $arrival] ps against [format %.1f $target] ps"
 }
 estimate_parasitics -placement
+
+# Port registers' leaves moved up the tree where they came out late (flow/common/port_clocks.tcl)
+if {[info exists ::env(PORT_CLOCK_BALANCE)]} {
+  source $::env(FLOW_DIR)/common/port_clocks.tcl
+}

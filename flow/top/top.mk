@@ -86,14 +86,15 @@ check-top: final-top
 TOP_LIB_FF = $(KIT_LIB_FF) $(KIT_LIB_DIR)/fakeram_256x128.lib $(ENGINE_LIB_FF)
 TOP_CORNERS := KIT_LIB_FAST="$(TOP_LIB_FF)" HOLD_MARGIN=10
 TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
-           CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60
+           CTS_MAX_SLEW=45 CTS_MAX_SKEW=20 SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_LEAD=60 PORT_CLOCK_BALANCE=20 \
+           PORT_CLOCK_EARLY=32
 TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 LAYER_ADJUSTMENT=0.2
 TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(TOP_FLOW_SDC) $(ENGINE_LIB_FF)
 
-.PHONY: cts-top groute-top route-top eco-top final-top gds-top
+.PHONY: cts-top groute-top route-top eco-top trim-top final-top gds-top
 
 cts-top: place-top
-	$(call stage,$(T)/9_cts.stamp,$(T)/8_place.stamp $(TOP_ROUTE_INPUTS) flow/common/clock_tree.tcl flow/common/cts.tcl,\
+	$(call stage,$(T)/9_cts.stamp,$(T)/8_place.stamp $(TOP_ROUTE_INPUTS) flow/common/clock_tree.tcl flow/common/port_clocks.tcl flow/common/cts.tcl,\
 	  $(T)/9_cts.odb,$(call top_layout,../common/cts.tcl,8_place.odb,9_cts.odb,$(TOP_CORNERS) $(TOP_CTS)))
 	@grep -h "^4_cts" $(T)/logs/9_cts.log || true
 
@@ -111,10 +112,17 @@ eco-top: route-top
 	$(call stage,$(T)/12_eco.stamp,$(T)/11_route.stamp $(TOP_ROUTE_INPUTS) flow/common/eco.tcl $(ROUTED_REPAIR),\
 	  $(T)/12_eco.odb,$(call top_layout,../common/eco.tcl,11_route.odb,12_eco.odb,$(TOP_ROUTED) ECO_HOLD_MARGIN=5))
 
-final-top: eco-top
-	$(call stage,$(T)/6_final.stamp,$(T)/12_eco.stamp $(TOP_ROUTE_INPUTS) flow/common/final.tcl,\
+# Hold buffers that the estimates put on paths which then miss setup come off again where
+# the routed extraction shows hold to spare (flow/common/trim_hold.tcl)
+trim-top: eco-top
+	$(call stage,$(T)/13_trim.stamp,$(T)/12_eco.stamp $(TOP_ROUTE_INPUTS) flow/common/trim_hold.tcl,\
+	  $(T)/13_trim.odb,$(call top_layout,../common/trim_hold.tcl,12_eco.odb,13_trim.odb,$(TOP_ROUTED) TRIM_HOLD_KEEP=15))
+	@grep -h "^trim hold" $(T)/logs/13_trim.log || true
+
+final-top: trim-top
+	$(call stage,$(T)/6_final.stamp,$(T)/13_trim.stamp $(TOP_ROUTE_INPUTS) flow/common/final.tcl,\
 	  $(T)/6_final.def $(T)/6_final.v $(T)/6_final.spef,\
-	  $(call top_layout,../common/final.tcl,12_eco.odb,6_final.odb,$(TOP_ROUTED)))
+	  $(call top_layout,../common/final.tcl,13_trim.odb,6_final.odb,$(TOP_ROUTED)))
 	@grep -h "^6_final" $(T)/logs/6_final.log || true
 
 gds-top: final-top gds-engine

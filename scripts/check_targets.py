@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a placed level (DEF and LEFs) and its flow settings to the floorplan and scan targets."""
+"""Holds a placed level (DEF and LEFs) and its flow settings to the floorplan and scan targets.
+
+A miss passes only where signoff/pending lists it under targets_LEVEL_ITEM (the item's name with
+'/' and '-' as '_'), and a listed row whose item is met fails, as the slack check does."""
 
 import argparse
 import re
@@ -179,13 +182,32 @@ def overlaps(one, two):
 
 # Checks
 
+def pending_keys(path):
+    if not path.exists():
+        return set()
+    return {line.split()[0] for line in path.read_text().splitlines()
+            if line.strip() and not line.startswith("#")}
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
         self.misses = 0
+        self.level = level
+        self.pending = pending
 
     def item(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'MISS'}  {name}: {detail}")
-        self.misses += not passed
+        key = f"targets_{self.level}_{re.sub(r'[/-]', '_', name)}"
+        listed = key in self.pending
+        if passed and listed:
+            print(f"MISS  {name}: {detail}; met, but listed in signoff/pending as {key}: remove the row")
+            self.misses += 1
+        elif passed:
+            print(f"PASS  {name}: {detail}")
+        elif listed:
+            print(f"MISS  {name}: {detail} (listed in signoff/pending as {key})")
+        else:
+            print(f"MISS  {name}: {detail}")
+            self.misses += 1
 
 
 def check_utilization(report, level, design, masters):
@@ -439,8 +461,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--settings", nargs="+", required=True, help="flow scripts that set the routing layers")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open misses")
     arguments = parser.parse_args()
-    report = Report()
+    report = Report(arguments.level, pending_keys(Path(arguments.pending)))
     try:
         masters, layers = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)

@@ -12,11 +12,12 @@ CASES = ROOT / "tests" / "cases" / "targets"
 KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
-def check(def_file, level="top"):
+def check(def_file, level="top", pending=None):
     command = [sys.executable, str(ROOT / "scripts" / "check_targets.py"), "--level", level, "--def", str(def_file),
                "--lef", str(KIT_LEF / "asap7_tech_1x_201209.lef"), str(KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef"),
                str(KIT_LEF / "asap7sc7p5t_28_SL_1x_220121a.lef"), str(CASES / "sdd_engine.lef"),
-               "--settings", str(ROOT / "flow" / "top" / "global_place.tcl")]
+               "--settings", str(ROOT / "flow" / "top" / "global_place.tcl"),
+               "--pending", str(pending or CASES / "absent_pending")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -39,6 +40,20 @@ class BrokenTopTest(unittest.TestCase):
             result = check(fast)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("MISS  threshold/slvt:", result.stdout)
+
+    def test_listed_miss_passes_and_stale_row_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            slvt = Path(folder) / "slvt.def"
+            slvt.write_text((CASES / "broken_top.def").read_text().replace("_ASAP7_75t_R ", "_ASAP7_75t_SL "))
+            pending = Path(folder) / "pending"
+            pending.write_text("targets_top_threshold_slvt  a planted miss\n")
+            listed = check(slvt, pending=pending)
+            stale = check(CASES / "broken_top.def", pending=pending)
+        self.assertIn("MISS  threshold/slvt:", listed.stdout)
+        self.assertIn("listed in signoff/pending as targets_top_threshold_slvt", listed.stdout)
+        self.assertNotIn("remove the row", listed.stdout)
+        self.assertIn("remove the row", stale.stdout)
+        self.assertEqual(stale.returncode, 1, stale.stdout)
 
     def test_unparsed_line_cannot_run(self):
         text = (CASES / "broken_top.def").read_text().replace("DIEAREA", "DIEAREA ( 0 0 ) ( 1 1 ) ;\nBOGUS", 1)

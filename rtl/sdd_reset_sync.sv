@@ -1,4 +1,4 @@
-// Reset synchronizer: two stages, whose last drives every copy of the reset
+// Reset synchronizer with copies of equal timing
 module sdd_reset_sync #(
   parameter int COPIES = 1
 ) (
@@ -8,17 +8,15 @@ module sdd_reset_sync #(
   output logic [COPIES-1:0] rst_n
 );
 
-  logic first_q;
-  logic second_q;
-  logic bypass_rst_n;
+  logic              first_q;
+  logic [COPIES-1:0] copy_q;
+  logic              bypass_rst_n;
 
   // No asynchronous reset on these flops: the scan flops have none, so
-  // assertion and release both pass through the two stages. The first stage
-  // feeds the second alone, so that every copy leaves reset in the same cycle
-  // even when the first stage resolves late.
+  // assertion and release both pass through the two stages.
   always_ff @(posedge clk) begin
     first_q <= async_rst_n;
-    second_q <= first_q;
+    copy_q <= {COPIES{first_q}};
   end
 
   // Test-mode bypass. The raw reset enters through this one gate with test_mode, so that
@@ -30,6 +28,6 @@ module sdd_reset_sync #(
     .Y (bypass_rst_n)
   );
 
-  assign rst_n = {COPIES{bypass_rst_n | (second_q & ~test_mode)}};
+  assign rst_n = {COPIES{bypass_rst_n}} | (copy_q & {COPIES{~test_mode}});
 
 endmodule

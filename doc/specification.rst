@@ -631,13 +631,33 @@ cycles: two for the synchronizer and two with the register block held.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c407b89. Both levels were routed and signed
-off from it, and the testbench, vectors, constraints and flow may still
+The RTL is frozen at commit a51d7e5. Both levels are routed and run through
+sign-off from it, and the testbench, vectors, constraints and flow may still
 change. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and it is made as an ECO on the routed database
-as the requirements describe. The last changes before the freeze were the
-flush at the reorder limit (R18) and the decoder's unit-pair table, which
-sign-off's coverage check needed to build the testbench.
+as the requirements describe.
+
+The freeze was first declared at c407b89, after the flush at the reorder
+limit (R18) and the decoder's unit-pair table, which sign-off's coverage
+check needed to build the testbench. Sign-off's crossings check then failed
+on the reset synchronizer (``rtl/sdd_reset_sync.sv``), and since both levels
+were being laid out again for the power grid and the scan-enable repair, the
+fix went into the RTL before the first complete sign-off rather than as an
+ECO (1a735d7). In run ``signoff-top-1`` the raw reset reached 789 endpoints
+in functional mode through the test-mode bypass: written as a mux, the
+bypass had been mapped to a cell whose redundant third term joined the raw
+reset to the synchronized one, so that ``test_mode`` low did not block it.
+The raw reset now enters through one instantiated AND gate with
+``test_mode``; the function and the cycle of reset release are unchanged.
+
+The next run (``signoff-top-2``) found the synchronizer's first stage
+feeding the five second-stage copies, so that a first stage resolving late
+could release them in different cycles. One second stage driving every copy
+was tried (8174f9d) and reverted (a51d7e5): the top's clock tree and repair
+then came out differently, and paths into the gearbox missed setup by 90 ps
+after the tree and 19 ps after routing. The finding stays open in
+``signoff/pending``; a third stage of copies, with reset release one cycle
+later in this specification, is the next attempt.
 
 The stepping is built from the same netlist. It takes a full-width strip of
 about 5% of the block's height off the north edge. With the spine kept at

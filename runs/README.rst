@@ -34,6 +34,16 @@ signoff-engine-1   029e577        sign-off     +13.9    0        +8.2         --
 mutants-2          f92709c        bench        --       --       --           --       --         --              --             signoff_first
 signoff-top-1      60c8dba        sign-off     -31.4    -268.8   -3.3 (shift) --       unfinished 206,180 (76.9%) --             signoff_first
 signoff-top-1b     60c8dba        sign-off     --       --       --           --       --         --              --             signoff_first
+engine-route-2     7b05d70        routed       +14.3    0        +9.5         0        0          29,444 (64.2%)  --             signoff_second
+top-route-a        7b05d70, tree  pins         --       --       --           --       --         --              --             signoff_second
+top-route-b        0f08403, tree  routed       -55.8    -4,483.9 +10.0        0        0          206,148 (77%)   --             signoff_second
+top-route-c        0f08403, tree  routed ECO   stopped  --       -185         2,514    --         --              --             signoff_second
+top-route-d        0f08403, tree  routed       -53.5    -12,517  +10.0        0        0          --              --             signoff_second
+top-route-e        0f08403, tree  routed       -53.5    -11,191  +10.0        0        0          206,066 (77%)   --             signoff_second
+top-route-f        a51d7e5        routed       0.0      0        +9.9         0        0          205,895 (77%)   --             signoff_second
+top-route-g        8174f9d        routed ECO   -19.0    -68.3    -11.9        --       --         --              --             signoff_second
+flat-timing-2      a51d7e5        flat         +1.6     0        +9.5         --       --         --              --             signoff_second
+signoff-engine-2   a51d7e5        sign-off     +16.2    0        +8.5         --       0          29,352 (64.2%)  85,594 synth   signoff_second
 ================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -54,3 +64,11 @@ stages gave the same slack when they ran again in another build folder.
 which passed once the decoder's table let the testbench build.
 ``mutants-2`` is sign-off's lock, design, bench and mutant checks at both
 levels on the testbench of f92709c.
+
+Rows marked "7b05d70, tree" and "0f08403, tree" were made on working trees
+after those commits, with the change that the record names on top.
+``top-route-f`` was first made on the working tree of 1fde037 and made again
+at a51d7e5 with every stage's inputs unchanged, and ``engine-route-2`` was
+made again at a51d7e5 with byte-identical results. ``flat-timing-2`` is
+flat timing of those two layouts together.
+

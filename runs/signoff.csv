@@ -1,15 +1,15 @@
 name,figure,value
 sdd_engine,bench_codewords_per_kcycle,1312.5
 sdd_engine,bench_latency_cycles,88
-sdd_engine,cell_area_um2,16655
+sdd_engine,cell_area_um2,16903.6
 sdd_engine,core_area_um2,45887.6
 sdd_engine,die_area_um2,46732.1
 sdd_engine,excepted_endpoints,0
 sdd_engine,exceptions,2
-sdd_engine,hold_slack_ns,0.008227
+sdd_engine,hold_slack_ns,0.008487
 sdd_engine,period_ns,0.74
-sdd_engine,power_mw,200.902
-sdd_engine,setup_slack_ns,0.013894
+sdd_engine,power_mw,201.437
+sdd_engine,setup_slack_ns,0.016168
 sdd_engine,synth_cells,85594
 sdd_engine,timed_endpoints,94260
-sdd_engine,wire_length_um,847455
+sdd_engine,wire_length_um,845899

@@ -44,6 +44,7 @@ top-route-f        a51d7e5        routed       0.0      0        +9.9         0 
 top-route-g        8174f9d        routed ECO   -19.0    -68.3    -11.9        --       --         --              --             signoff_second
 flat-timing-2      a51d7e5        flat         +1.6     0        +9.5         --       --         --              --             signoff_second
 signoff-engine-2   a51d7e5        sign-off     +16.2    0        +8.5         --       0          29,352 (64.2%)  85,594 synth   signoff_second
+signoff-top-4      a51d7e5        sign-off     -22.9    -51.7    met          --       50         205,895 (77%)   --             signoff_second
 ================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,

@@ -13,3 +13,18 @@ sdd_engine,setup_slack_ns,0.016168
 sdd_engine,synth_cells,85594
 sdd_engine,timed_endpoints,94260
 sdd_engine,wire_length_um,845899
+sdd_top,bench_codewords_per_kcycle,1312.5
+sdd_top,bench_latency_cycles,88
+sdd_top,cell_area_um2,9606.11
+sdd_top,core_area_um2,267947
+sdd_top,die_area_um2,267947
+sdd_top,excepted_endpoints,676
+sdd_top,exceptions,21
+sdd_top,hold_slack_ns,0.009611
+sdd_top,max_delays_ns,16.74
+sdd_top,period_ns,0.74
+sdd_top,power_mw,132.814
+sdd_top,setup_slack_ns,-0.022924
+sdd_top,synth_cells,39351
+sdd_top,timed_endpoints,57498
+sdd_top,wire_length_um,1.42439e+06

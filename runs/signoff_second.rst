@@ -92,3 +92,44 @@ drop was lowest right under each M5 strap and highest between them, and
 varied with the distance to the M6 straps. Fix (4fb9a49, 0f08403): M6 at
 5.4 um, and each SRAM with M5 and M6 straps every 2.16 um joined to the M7
 straps above.
+
+Engine sign-off: ``signoff-engine-2``
+--------------------------------------
+
+``signoff run signoff/sdd_engine.toml --record`` on ``engine-route-2``
+(started 07:52, 92 minutes at four jobs beside the top's layout runs):
+**SIGNOFF PASS**, 27 checks passed, none open. Setup +16.2 ps (func, SS)
+and hold +8.5 ps (FF) in both modes; the scan-enable net within its slew
+limit at every corner; port skew 14.6 ps and clock skew 36 ps; IR 0.62%;
+DRC on 96 of the die's 480 windows with nothing beyond a stock block's ten
+classes; LVS and routing clean; coverage 99.4% of lines and 98.3% of
+branches; 29 of 30 mutants caught, 16 of 20 in control logic. The verdict
+lines are in ``excerpts/signoff-engine-2.txt`` and the figures in
+``signoff.csv``. Two earlier starts on the same layout were stopped: one
+while a rebuild of the same stages was rewriting the engine's files, and
+one (started 06:49) because the pending list still held the two fixed slew
+rows, which its electrical check flagged as stale.
+
+Top sign-off: ``signoff-top-2`` to ``signoff-top-4``
+-----------------------------------------------------
+
+- ``signoff-top-2`` (07:57, layout ``top-route-f``): stopped after its
+  crossings check found the reset synchronizer's first stage feeding five
+  second-stage copies (the test-mode bypass finding of ``signoff-top-1``
+  was gone); that led to ``top-route-g`` and its revert.
+- ``signoff-top-3`` (08:39, same layout): killed by the kernel's
+  out-of-memory handler after 17 checks, with the engine's run and the
+  project's own CI steps beside it (47 GB in all).
+- ``signoff-top-4`` (09:16 to about 10:40, same layout, the engine's run
+  finishing beside it): **SIGNOFF FAIL**, 23 checks passed. Failed: slack
+  (setup -22.9 ps at func SS on the staging SRAM read to the distributor,
+  6 endpoints; hold met everywhere), electrical (one staging SRAM clock
+  buffer input at 0.376 ns), drc (50 markers of M4.S.2 at a reorder SRAM's
+  west edge, first seen with this pass's SRAM straps; DRC ran on 548 of
+  2,738 windows in about 80 minutes), levels (no engine run judged the
+  engine GDS inside the top's). Open: crossings (the synchronizer finding)
+  and IR (2.11% VDD, 1.96% VSS, now in the west column's logic, against
+  3.37% and 3.26%). Passed among others: clocks (port skew within 37 ps),
+  LVS, routing, bench, coverage, mutants, gatesim, power, equivalence.
+  Excerpt: ``excerpts/signoff-top-4.txt``; figures in ``signoff.csv``.
+  Every miss is a row of ``signoff/pending``.

@@ -13,46 +13,44 @@ registers in `doc/interface.rst`, and the review of the plan in
 
 ![Routed sdd_top: four partitions (green) around the spine, staging and reorder SRAMs (red), standard-cell density (blue)](doc/images/sdd_top_routed.png)
 
-The picture is the routed top level of run `top-route` (`make picture`); the
-routed engine is in `doc/images/sdd_engine_routed.png`.
+The picture is the routed top level of run `top-route-f` (`make picture`); the
+routed engine, of run `engine-route-2`, is in `doc/images/sdd_engine_routed.png`.
 
 ## Status
 
 Both levels are routed, streamed to GDS and run through the sign-off
-command in both modes (func and shift) at every corner. The engine's run
-is complete. The top's run has every check but DRC, exceptions, levels and
-goals: DRC needs about six hours on this machine for the top's GDS with its
-four partitions, and the last three had not reported when the session's
-runs ended. The design is **not signed off**: neither level's sign-off run
-says SIGNOFF PASS. Every
-miss stands in `signoff/pending` with its figure and cause, and the runs are
-recorded in `runs/`.
+command in full, in both modes (func and shift) at every corner: runs
+`signoff-engine-2` and `signoff-top-4`. The engine's run says **SIGNOFF PASS**; the top's says SIGNOFF FAIL (23 checks passed; drc, slack, electrical and levels failed, crossings and IR open), so
+the design is **not signed off**. Every miss stands in `signoff/pending` with
+its figure and cause, and the runs are recorded in `runs/` (this pass in
+`runs/signoff_second.rst`).
 
-The RTL is frozen at commit c407b89 (see the specification's section on RTL
-freeze). Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit a51d7e5 (see the specification's section on RTL
+freeze, which also gives the reset synchronizer's two sign-off findings).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | `signoff-engine-1` (bench) | 029e577 |
-| Latency at the admissible pattern | at most 100 cycles | 88 | `signoff-engine-1` (bench) | 029e577 |
-| Engine setup and hold, routed, sign-off's extraction | no negative slack | setup +13.9 ps (SS), hold +8.2 ps (FF), both modes | `signoff-engine-1` | 029e577 |
-| Top setup and hold, routed, own extraction | no negative slack | setup **-25.5 ps** (TNS -1384.5 ps), hold +3.9 ps | `top-route` | 029e577 |
-| Flat timing, both levels together | no negative slack | func SS setup **-60.1 ps**, func FF hold **-19.5 ps**, shift hold **-23.2 ps** (FF) | `flat-timing` | 029e577 |
-| Engine slew, capacitance, fanout | Liberty and SDC limits | **71 pins** of the scan-enable net over 0.32 ns | `signoff-engine-1` | 029e577 |
-| IR drop | at most 1.5% | 0.62% (engine), **3.37%** (top, at the reorder SRAMs) | `signoff-engine-1`, `signoff-top-1b` | 029e577, 60c8dba |
-| Engine DRC, LVS, routing | clean | 0 beyond a stock block's classes, LVS and router clean | `signoff-engine-1` | 029e577 |
-| Top setup and hold, sign-off's extraction | no negative slack | setup **-31.4 ps** (SS, staging read path), hold **-3.3 ps** (shift, FF) | `signoff-top-1` | 60c8dba |
-| Top port registers' clock arrival | within 37 ps of the mean | **54.5 ps** (SS), 40.7 ps (FF) | `signoff-top-1` | 60c8dba |
-| Top LVS, routing | clean | clean | `signoff-top-1` | 60c8dba |
-| Top DRC | nothing beyond a stock block's classes | **not completed** (37 of 548 windows) | `signoff-top-1` | 60c8dba |
-| Engine cells (synthesis) | about 70,000, at most 140,000 | 85,594 at NUM_TEST_PATTERNS 8 | `signoff-engine-1` | 029e577 |
-| Partition utilization | 61% | 63.6% | `engine-route` | 029e577 |
-| Top-level channels | at most 12 um | 11.99 um | `top-route` | 029e577 |
-| SLVT share | at most 35% | 17.7% (engine), 10.2% (top) | `engine-route`, `top-route` | 029e577 |
-| Coverage, lines and branches | 90% | engine 99.4% and 98.3%, top 99.6% and 98.6% | `signoff-engine-1`, `coverage-top` | 029e577, c407b89 |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (engine), 26 of 30 (top) | `mutants-2`, `signoff-top-1b` | f92709c, 60c8dba |
-| Mutants caught, control logic | 14 of 20 | 16 of 20 (engine), 18 of 20 (top) | `mutants-2` | f92709c |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed) | `signoff-engine-2` | a51d7e5 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 passed; drc, slack, electrical, levels failed; crossings, ir open | `signoff-top-4` | a51d7e5 |
+| Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | `signoff-engine-2` (bench) | a51d7e5 |
+| Latency at the admissible pattern | at most 100 cycles | 88 | `signoff-engine-2` (bench) | a51d7e5 |
+| Engine setup and hold, sign-off's extraction | no negative slack | setup +16.2 ps (SS), hold +8.5 ps (FF), both modes | `signoff-engine-2` | a51d7e5 |
+| Top setup and hold, own extraction | no negative slack | setup 0.0 ps, hold +9.9 ps | `top-route-f` | a51d7e5 |
+| Top setup and hold, sign-off's extraction | no negative slack | setup **-22.9 ps** (func SS, staging SRAM read, 6 endpoints), hold met at every corner in both modes | `signoff-top-4` | a51d7e5 |
+| Flat timing, both levels together | no negative slack | func SS setup +1.6 ps, func FF hold +9.5 ps, shift hold +17.7 ps (SS) and +9.5 ps (FF) | `flat-timing-2` | a51d7e5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | engine met; top **1 pin** (a staging SRAM clock buffer input, 0.376 ns at SS) | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| Clock-domain crossings | every crossing with its scheme | engine met; top **reset synchronizer**: first stage feeds five second-stage copies | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| Port registers' clock arrival | within 37 ps of the mean | engine 14.6 ps; top met (clocks check passed) | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| IR drop | at most 1.5% | engine 0.62%; top **2.11%** (VDD) and **1.96%** (VSS), west column | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| DRC, LVS, routing | clean | engine: 0 beyond a stock block's classes, LVS and router clean; top **50 M4.S.2 markers** at a reorder SRAM edge, LVS and routing clean | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| Engine cells (synthesis) | about 70,000, at most 140,000 | 85,594 at NUM_TEST_PATTERNS 8 | `signoff-engine-2` | a51d7e5 |
+| Partition utilization | 61% (the project's check: 61 +- 3) | **64.2%** (listed miss) | `signoff-engine-2` | a51d7e5 |
+| Top-level channels | at most 12 um | 11.99 um | `top-route-f` (`make check-top`) | a51d7e5 |
+| SLVT share | at most 35% | 13.7% (engine), 9.2% (top) | `engine-route-2`, `top-route-f` | a51d7e5 |
+| Coverage, lines and branches | 90% | engine 99.4% and 98.3%; top passed | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| Mutants caught, all modules | 26 of 30 | engine 29 of 30; top passed | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
+| Mutants caught, control logic | 14 of 20 | engine 16 of 20; top passed | `signoff-engine-2`, `signoff-top-4` | a51d7e5 |
 
 Runs are recorded in `runs/README.rst`, with a short record for each run
 that decided something; sign-off's own figures go to `runs/signoff.csv`

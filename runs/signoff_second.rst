@@ -34,7 +34,7 @@ Top: the runs that led to the layout signed off
 ------------------------------------------------
 
 =================== ============================================ ========= ======== ======== ===============
-run                 change                                        WNS (ps)  TNS (ps) hold     result
+run                 change                                       WNS (ps)  TNS (ps) hold     result
 =================== ============================================ ========= ======== ======== ===============
 top-route-a         M5 and M6 straps at 5.4 um, SRAM straps      --        --       --       stopped at pins
 top-route-b         M5 back at 10.8 um, M6 at 5.4 um, own SDC    -55.8     -4,484   +10.0    routed, 0 DRC

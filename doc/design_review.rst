@@ -184,9 +184,11 @@ names of the top-level testbench.
      - serious
      - The core's margins are stated, the routed area is measured at the
        frozen RTL, and the partition takes 557 rows (61.5% at 29,205 um2),
-       the stepping 522 (65.6%).
+       the stepping 522 (65.6%). The stepping on 522 rows then routed at
+       64.9% (run ``step-engine-route-1``), so it has 519 rows.
      - The target check on each revision's routed engine (``check-engine``,
-       ``REVISION=stepping check-engine``); run ``engine-route-4``: 61.1%.
+       ``REVISION=stepping check-engine``); runs ``engine-route-4``: 61.1%,
+       ``step-engine-route-2``: 65.2%.
    * - R20
      - The compare array of the extrinsic update is called congestion-prone
        at 66%, and the plan gave no pass criterion. The stepping's partition
@@ -201,7 +203,7 @@ names of the top-level testbench.
        route-engine``) and its sign-off routing check.
    * - R21
      - The split of the 3% IR limit between the levels was not written in
-       the specification. The same current through a partition 9.45 um
+       the specification. The same current through a partition 10.26 um
        shorter raises its current density by about 7%.
      - moderate
      - Each level keeps 1.5% per rail, as the locked limits give it. The

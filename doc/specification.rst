@@ -282,17 +282,20 @@ inverters) and the tree and hold repair had grown.
 The partition was therefore derived again from the routed area. It keeps its
 width, so that the spine and the channel stay as they are, and takes its
 height in whole rows. The base must land within a point of 61% and the
-stepping, 35 rows shorter, within a point of 66%. The stepping's rows are
-fixed by its strip of about 5% of the die's height, so the base sits in the
-upper half of its range. A trial on 552 rows (run ``engine-route-3``) held
-29,205 um2 at the frozen RTL, or 62.0%, at the edge of the range, so the
-partition has 557 rows:
+stepping within a point of 66%. The stepping's rows are fixed by its strip
+of about 5% of the die's height, so the base sits in the upper half of its
+range. A trial on 552 rows (run ``engine-route-3``) held 29,205 um2 at the
+frozen RTL, or 62.0%, at the edge of the range, so the partition has 557
+rows. The first stepping, 35 rows shorter on 522 rows, routed with 0.75%
+less area than the base (28,911 um2) and held 64.9%, 0.1 point short of
+its range (run ``step-engine-route-1``), so the stepping is 38 rows
+shorter, on 519 rows:
 
 =================== ====== ================= ================== ============
 revision            rows   partition (um)    at 29,205 um2      target
 =================== ====== ================= ================== ============
 base                557    317.0 x 152.55    61.5%              61 +- 1
-stepping            522    317.0 x 143.1     65.6%              66 +- 1
+stepping            519    317.0 x 142.29    66.0%              66 +- 1
 =================== ====== ================= ================== ============
 
 The routed figures of each revision are in the run record. The partition is
@@ -710,24 +713,24 @@ built again. The scripts are the base's, selected by the revision
 (``make REVISION=stepping``), with the engine's height in rows as the only
 setting that differs.
 
-All four partitions shrink alike, by 35 rows (9.45 um), and keep their width.
+All four partitions shrink alike, by 38 rows (10.26 um), and keep their width.
 The spine keeps its 70.2 um and the channel its 11.97 um, so the die loses
 twice the partition's loss:
 
 =================== ===================== =====================
 item                base                  stepping
 =================== ===================== =====================
-die                 734.02 x 375.3 um     734.02 x 356.4 um
-north strip         --                    18.9 um (5.0%)
-partition           317.0 x 152.55 um     317.0 x 143.1 um
-partition use       61.5% (expected)      65.6% (expected)
-spine, y            152.55 to 222.75 um   143.1 to 213.3 um
-staging macros, y   0, 47.88, 280.62,     0, 47.88, 261.72,
-                    328.5 (foot)          309.6 (foot)
-reorder macros, y   68.55, 222.75 (foot)  59.1, 213.3 (foot)
+die                 734.02 x 375.3 um     734.02 x 354.78 um
+north strip         --                    20.52 um (5.5%)
+partition           317.0 x 152.55 um     317.0 x 142.29 um
+partition use       61.1% (routed)        65.2% (routed)
+spine, y            152.55 to 222.75 um   142.29 to 212.49 um
+staging macros, y   0, 47.88, 280.62,     0, 47.88, 260.10,
+                    328.5 (foot)          307.98 (foot)
+reorder macros, y   68.55, 222.75 (foot)  58.29, 212.49 (foot)
 =================== ===================== =====================
 
-Because the south row shrinks too, the spine moves 9.45 um south, and so do
+Because the south row shrinks too, the spine moves 10.26 um south, and so do
 the reorder macros beside it and the north row. The north staging pair
 follows the north edge. The south staging pair, the south partitions' feet
 and every pin on the south edge stay where they are.
@@ -736,7 +739,7 @@ The power grid is the base's script on the new outline. Its straps keep
 their pitch from the die's origin, so the M7 supply pins that the chip's M8
 straps cross stay on the same x positions, and the top's M7 straps over the
 partitions still cross the partitions' M6 straps. The partitions' own grid
-is the base's pattern on 522 rows; their drop is judged again at 66%, since
+is the base's pattern on 519 rows; their drop is judged again at 66%, since
 the same current flows through a shorter grid. As in the base, each level
 keeps 1.5% of the 3% drop allowed per rail.
 
@@ -745,7 +748,7 @@ and the north pins keep their order at the same x positions on the lower
 edge. The stepping takes its top-level pins from a table that the base's pin
 step writes (``4_pins.pins``), so nothing is placed twice. The base keeps
 its west and east pins between the south partitions' top and the foot of the
-north partitions less 9.45 um, the part of the spine that both revisions
+north partitions less 10.26 um, the part of the spine that both revisions
 share: above and below it, reorder macros cover the edge in one revision or
 the other. West pins use the part of the column between the staging pairs
 that both revisions share, from the south pair's top to the stepping's north

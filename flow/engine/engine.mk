@@ -8,7 +8,7 @@ ENGINE_LOAD := flow/common/load.tcl $(ENGINE_SDC)
 # Both revisions are laid out from the base's netlist
 ES := $(BASE_BUILD)/$(ENGINE)/synth
 ENGINE_ROWS_base := 557
-ENGINE_ROWS_stepping := 522
+ENGINE_ROWS_stepping := 519
 
 # $(1) script, $(2) input, $(3) output database, $(4) further settings
 engine_layout = $(call layout_env,$(ENGINE)) NETLIST=$(ES)/synth.v FLOW_SDC=$(ENGINE_SDC) \

@@ -87,4 +87,47 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# The core fills the die, so the rails on its edge rows lie half outside it, as the cells' own
+# rails do, and pdngen runs the straps out to the rails' ends, 9 nm past the die. The straps and
+# the supply pins on them end at the die's edge instead: the chip's M8 straps need no more, and
+# the router counts strap ends outside the die as violations.
+proc clip_straps_to_die {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+  set clipped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        if {$x0 >= $dx0 && $y0 >= $dy0 && $x1 <= $dx1 && $y1 <= $dy1} continue
+        set layer [$box getTechLayer]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer [expr {max($x0, $dx0)}] [expr {max($y0, $dy0)}] \
+          [expr {min($x1, $dx1)}] [expr {min($y1, $dy1)}] STRIPE
+        incr clipped
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] < 5} continue
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        if {$x0 >= $dx0 && $y0 >= $dy0 && $x1 <= $dx1 && $y1 <= $dy1} continue
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer [expr {max($x0, $dx0)}] [expr {max($y0, $dy0)}] \
+          [expr {min($x1, $dx1)}] [expr {min($y1, $dy1)}]
+        incr clipped
+      }
+    }
+  }
+  return $clipped
+}
+puts "grid: [clip_straps_to_die] strap and pin shapes clipped to the die"
+
 save_stage [file rootname $::env(STAGE_OUT)].def

@@ -73,6 +73,8 @@ if {![info exists ::env(BASE_PINS)]} {
       set y1 [expr {$y1 - $base_top + $die_top}]
     }
     set bterm [$block findBTerm $name]
+    # Supply pins are the stepping's own grid's, on its own outline
+    if {[[$bterm getNet] isSpecial]} continue
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
     }

@@ -113,7 +113,7 @@ TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 LAYER_ADJUSTMENT=0.2
 TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(TOP_FLOW_SDC) $(ENGINE_LIB_FF)
 
-.PHONY: cts-top groute-top route-top eco-top trim-top final-top gds-top
+.PHONY: cts-top groute-top route-top eco-top trim-top final-top gds-top macro-walls-top
 
 cts-top: place-top
 	$(call stage,$(T)/9_cts.stamp,$(T)/8_place.stamp $(TOP_ROUTE_INPUTS) flow/common/clock_tree.tcl flow/common/port_clocks.tcl flow/common/cts.tcl,\
@@ -132,7 +132,7 @@ route-top: groute-top
 
 eco-top: route-top
 	$(call stage,$(T)/12_eco.stamp,$(T)/11_route.stamp $(TOP_ROUTE_INPUTS) flow/common/eco.tcl $(ROUTED_REPAIR),\
-	  $(T)/12_eco.odb,$(call top_layout,../common/eco.tcl,11_route.odb,12_eco.odb,$(TOP_ROUTED) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=25))
+	  $(T)/12_eco.odb,$(call top_layout,../common/eco.tcl,11_route.odb,12_eco.odb,$(TOP_ROUTED) ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=35))
 
 # Hold buffers that the estimates put on paths which then miss setup come off again where
 # the routed extraction shows hold to spare (flow/common/trim_hold.tcl)
@@ -152,6 +152,12 @@ gds-top: final-top gds-engine
 	  $(STREAM) -rd def=$(T)/6_final.def -rd out=$(T)/6_final.gds -rd lefs="$(TOP_LEF)" \
 	  -rd gds="$(KIT_GDS) $(E)/6_final.gds" -rd abstract="fakeram7_64x256 fakeram_256x128" > $(T)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(T)/logs/6_gds.log; exit 1; })
+
+# The reorder memories' walls: the kit's abstract puts pins 24 nm from its own supply bars, and
+# this holds the block's own M4 clear of them (signoff/pending, sdd_top:drc:rule/M4.S.2)
+macro-walls-top: gds-top
+	python3 scripts/check_macro_walls.py --gds $(T)/6_final.gds --def $(T)/6_final.def \
+	  --lef $(KIT)/lef/fakeram_256x128.lef --macro fakeram_256x128
 
 # Flat timing of the routed levels together, a session for each mode and corner
 FLAT := $(BUILD)/flat

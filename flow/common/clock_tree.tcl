@@ -124,14 +124,15 @@ set branch_master [[ord::get_db] findMaster $::env(SRAM_BRANCH_BUFFER)]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SRAM_BRANCH_REACH) * $dbu}]
 
-# Branch from a feed net to the pin buffer's input; returns its buffers
-proc build_branch {name feed pin_buffer} {
+# Branch from a feed net to the pin buffer's input, with extra repeaters beyond one every
+# SRAM_BRANCH_REACH um; returns its buffers
+proc build_branch {name feed pin_buffer {extra 0}} {
   global block branch_master reach
   lassign [[driver_of $feed] getLocation] from_x from_y
   lassign [[$pin_buffer getBBox] xMin] to_x
   set to_y [[$pin_buffer getBBox] yMin]
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set stages [expr {max(1, int(ceil(double($distance) / $reach)))}]
+  set stages [expr {max(1, int(ceil(double($distance) / $reach))) + $extra}]
   set buffers {}
   set input $feed
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -226,25 +227,29 @@ foreach entry $::hung {
     }
   }
 
+  # Each feed is tried with the repeaters that its distance needs and with one or two more,
+  # which an early feed far up the tree may need to keep the branch's slew legal.
   set choices {}
   foreach feed $feeds {
-    set buffers [build_branch [$inst getName] $feed $pin_buffer]
-    estimate_parasitics -placement
-    set arrival [get_property $sram_pin arrival_max_rise]
-    set slew [get_property $sram_pin slew_max]
-    foreach buffer [concat $buffers [list $pin_buffer]] {
-      set slew [expr {max($slew, [get_property [get_pins [$buffer getName]/A] slew_max])}]
+    foreach extra {0 1 2} {
+      set buffers [build_branch [$inst getName] $feed $pin_buffer $extra]
+      estimate_parasitics -placement
+      set arrival [get_property $sram_pin arrival_max_rise]
+      set slew [get_property $sram_pin slew_max]
+      foreach buffer [concat $buffers [list $pin_buffer]] {
+        set slew [expr {max($slew, [get_property [get_pins [$buffer getName]/A] slew_max])}]
+      }
+      set legal [expr {$slew <= $slew_limit}]
+      puts [format "clock tree:   %s: %.1f ps, slew %.1f ps, %d buffers" [$feed getName] $arrival $slew [llength $buffers]]
+      lappend choices [list [expr {(1 - $legal) * 1e6 + abs($arrival - $target) + $extra}] $feed $arrival $slew $extra]
+      remove_branch $buffers $pin_buffer
     }
-    set legal [expr {$slew <= $slew_limit}]
-    puts [format "clock tree:   %s: %.1f ps, slew %.1f ps, %d buffers" [$feed getName] $arrival $slew [llength $buffers]]
-    lappend choices [list [expr {(1 - $legal) * 1e6 + abs($arrival - $target)}] $feed $arrival $slew]
-    remove_branch $buffers $pin_buffer
   }
   if {![llength $choices]} {
     error "clock tree: no feed for [$inst getName]"
   }
-  lassign [lindex [lsort -real -index 0 $choices] 0] rank feed arrival slew
-  build_branch [$inst getName] $feed $pin_buffer
+  lassign [lindex [lsort -real -index 0 $choices] 0] rank feed arrival slew extra
+  build_branch [$inst getName] $feed $pin_buffer $extra
   puts "clock tree: [$inst getName] from [$feed getName], [format %.1f $arrival] ps against [format %.1f $target] ps, slew [format %.1f $slew] ps"
   if {$slew > $slew_limit} {
     puts "clock tree: [$inst getName] branch slew [format %.1f $slew] ps over $slew_limit ps"

@@ -12,7 +12,7 @@ gds = "build/stepping/sdd_engine/6_final.gds"
 [frozen]
 start = "build/sdd_engine/6_final.def"
 keep = ["ports", "pins", "pin_order"]
-reason = "the stepping's partition is 35 rows shorter, so its outline, placement, clock tree and routing are its own; every pin lies on the south edge, which faces the spine, and keeps its shape and layer; logic is not kept because the scan chains are stitched again by location, which rewires 21,824 of the 22,424 scan inputs, and in the base's order the chains would take about five times the wire; the equiv and rtl checks hold the function to the same synthesized netlist and RTL"
+reason = "the stepping's partition is 38 rows shorter, so its outline, placement, clock tree and routing are its own; every pin lies on the south edge, which faces the spine, and keeps its shape and layer; logic is not kept because the scan chains are stitched again by location, which rewires 21,824 of the 22,424 scan inputs, and in the base's order the chains would take about five times the wire; the equiv and rtl checks hold the function to the same synthesized netlist and RTL"
 
 [[macro]]
 name = "fakeram7_64x256"

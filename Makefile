@@ -204,3 +204,7 @@ picture: final-engine final-top
 	python3 scripts/layout_picture.py --def $(E)/6_final.def --lef $(PICTURE_LEF) --out doc/images/sdd_engine_routed.png --width 640
 	python3 scripts/layout_picture.py --def $(T)/6_final.def --lef $(PICTURE_LEF) $(KIT)/lef/fakeram_256x128.lef \
 	  $(E)/abstract/sdd_engine.lef --out doc/images/sdd_top_routed.png
+	$(MAKE) --no-print-directory REVISION=stepping final-top
+	python3 scripts/layout_picture.py --def $(BASE_BUILD)/stepping/$(TOP)/6_final.def --lef $(PICTURE_LEF) \
+	  $(KIT)/lef/fakeram_256x128.lef $(BASE_BUILD)/stepping/$(ENGINE)/abstract/sdd_engine.lef \
+	  --out doc/images/sdd_top_stepping_routed.png

@@ -21,12 +21,12 @@ changes, and the die follows from it.
 ======================= ===================== =====================
 item                    base                  stepping
 ======================= ===================== =====================
-die (sdd_top)           734.022 x 375.300 um  734.022 x 356.400 um
-partition (sdd_engine)  317.000 x 152.550 um  317.000 x 143.100 um
-partition core rows     557                   522
+die (sdd_top)           734.022 x 375.300 um  734.022 x 354.780 um
+partition (sdd_engine)  317.000 x 152.550 um  317.000 x 142.290 um
+partition core rows     557                   519
 spine                   70.20 um tall         70.20 um tall
-north strip given away  --                    18.90 um (5.0%)
-partition utilization   61.1%                 64.9% (target 66 +- 1)
+north strip given away  --                    20.52 um (5.5%)
+partition utilization   61.8%                 65.6% (target 66 +- 1)
 ======================= ===================== =====================
 
 The input column (50.0 um, with the four staging SRAMs on the west edge)
@@ -39,9 +39,9 @@ faces the spine.
 ================ =========== ====================== ======================
 instance         orientation base, lower left (um)  stepping, lower left (um)
 ================ =========== ====================== ======================
-``u_engine0``    R0          (50.02, 222.75)        (50.02, 213.30)
+``u_engine0``    R0          (50.02, 222.75)        (50.02, 212.49)
 ``u_engine1``    MX          (50.02, 0.00)          (50.02, 0.00)
-``u_engine2``    R0          (379.01, 222.75)       (379.01, 213.30)
+``u_engine2``    R0          (379.01, 222.75)       (379.01, 212.49)
 ``u_engine3``    MX          (379.01, 0.00)         (379.01, 0.00)
 ================ =========== ====================== ======================
 
@@ -53,20 +53,20 @@ spine that both revisions share, west pins the column between the two pairs
 of staging SRAMs, and south pins the channel between the partitions, so the
 stepping keeps every one of them in place, clear of the macros on its lower
 floorplan. The north pins (the register port) move down with the edge by
-18.9 um and keep their x positions, and so their order. The tables give each port or bus with the span
+20.52 um and keep their x positions, and so their order. The tables give each port or bus with the span
 that its pins take along the edge (y on the west and east edges, x on the
 north and south edges) in each revision. They are written by
 ``scripts/compare_pins.py --tables`` from the routed layouts of runs
-``top-route-h`` and ``step-top-route-1``, which
+``top-route-i`` and ``step-top-route-4``, which
 ``make pins-compare`` also compares pin by pin.
 
 ========= ==== ===== ====== ================ ================
 port      pins edge  layers base (um)        stepping (um)
 ========= ==== ===== ====== ================ ================
-smp_data  768  west  M4 M6  132.58 to 205.75 132.58 to 205.75
-smp_valid 1    west  M4     185.18 to 185.21 185.18 to 185.21
-clk       1    west  M6     187.39 to 187.42 187.39 to 187.42
-rst_n     1    west  M4     191.33 to 191.35 191.33 to 191.35
+smp_data  768  west  M4 M6  132.67 to 206.62 132.67 to 206.62
+smp_valid 1    west  M6     185.73 to 185.76 185.73 to 185.76
+clk       1    west  M4     188.06 to 188.09 188.06 to 188.09
+rst_n     1    west  M4     202.18 to 202.20 202.18 to 202.20
 reg_clk   1    north M5     370.08 to 370.10 370.08 to 370.10
 reg_rst_n 1    north M5     370.18 to 370.20 370.18 to 370.20
 rp_req    1    north M5     370.27 to 370.30 370.27 to 370.30
@@ -75,11 +75,11 @@ rp_addr   16   north M5     370.46 to 371.93 370.46 to 371.93
 rp_wdata  32   north M5     372.00 to 375.00 372.00 to 375.00
 rp_ack    1    north M5     375.07 to 375.10 375.07 to 375.10
 rp_rdata  32   north M5     375.17 to 378.17 375.17 to 378.17
-pay_data  240  east  M4 M6  158.46 to 211.23 158.46 to 211.23
-pay_valid 1    east  M6     203.52 to 203.55 203.52 to 203.55
+pay_data  240  east  M4 M6  159.17 to 210.46 159.17 to 210.46
+pay_valid 1    east  M4     191.04 to 191.06 191.04 to 191.06
 scan_in   37   south M5 M7  367.58 to 377.59 367.58 to 377.59
 scan_out  37   south M5 M7  368.45 to 378.46 368.45 to 378.46
-test_mode 1    south M5     369.31 to 369.34 369.31 to 369.34
+test_mode 1    south M5     375.17 to 375.19 375.17 to 375.19
 scan_en   1    south M5     376.70 to 376.73 376.70 to 376.73
 ========= ==== ===== ====== ================ ================
 
@@ -214,7 +214,7 @@ Keep-outs
 The block uses every layer from M1 to M7 over its whole outline (the
 partitions M1 to M6, the top level up to M7), so chip wiring may cross it
 only on M8 and above. Pins are on M4 to M7 at the die edge, as the pin
-tables give. In the stepping, the 18.9 um strip above the north edge holds
+tables give. In the stepping, the 20.52 um strip above the north edge holds
 nothing of the block.
 
 Revisions
@@ -224,9 +224,9 @@ Revisions
 item                            base                       stepping
 =============================== ========================== ==========================
 netlists                        synthesized once           the base's
-outline                         734.022 x 375.300 um       734.022 x 356.400 um
+outline                         734.022 x 375.300 um       734.022 x 354.780 um
 west, south and east pins       placed below 332 um        the same shapes and layers
-north pins                      at the north edge          18.9 um lower, same order
+north pins                      at the north edge          20.52 um lower, same order
 placement, clock tree, routing  its own                    its own
 scan chains                     stitched by location       same lengths, own order
 =============================== ========================== ==========================

@@ -450,6 +450,13 @@ carries the sample pins, and the gearbox, the FIFO and the distributor
 between them carry the lane on every beat. Staging only absorbs bursts: its
 read path has a full cycle from an SRAM clocked about 60 ps early by its own
 branch of the tree (see Top-level memories), which pays for the longer wire.
+The clock-tree step chooses the branch's feed among the tree levels above
+the SRAM's nearest leaf and the tree nets nearest it, each tried with the
+repeaters that its distance needs and with one or two more, as the feed
+that clocks the SRAM nearest 60 ps ahead of the registers' mean with every
+slew on the branch within 80 ps. Without the extra repeaters the stepping's
+south staging SRAM found no early feed with a legal slew and its read path
+missed by 23 ps (run ``step-top-route-3``).
 
 The spine's longest forward hop, from the distributor to an east
 partition's pins, is about 600 um, which is why it has two stages. Both
@@ -741,7 +748,11 @@ straps cross stay on the same x positions, and the top's M7 straps over the
 partitions still cross the partitions' M6 straps. The partitions' own grid
 is the base's pattern on 519 rows; their drop is judged again at 66%, since
 the same current flows through a shorter grid. As in the base, each level
-keeps 1.5% of the 3% drop allowed per rail.
+keeps 1.5% of the 3% drop allowed per rail. In both revisions the straps and
+the supply pins on them end at the die's edge: the top's core fills its die,
+so the edge rows' rails lie half outside it, and the grid generator ran the
+straps 9 nm past the die to meet them, which the stepping's router counted
+as 136 violations.
 
 Pins on the west, south and east edges keep their names, layers and shapes,
 and the north pins keep their order at the same x positions on the lower

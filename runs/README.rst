@@ -54,6 +54,22 @@ signoff-top-5              6a168f5        sign-off     +5.2     0        +5.5   
 step-engine-route-1        3dac3f2        routed       +20.9    0        +5.7         0        0          28,911 (64.9%)  --             signoff_third
 step-top-route-1           3dac3f2        routed       +5.3     0        +9.8         0        136 (edge) 200,246 (77%)   --             signoff_third
 signoff-engine-stepping-1  6a168f5        sign-off     met      0        met          --       not run    28,911 (64.9%)  85,594 synth   signoff_third
+top-route-i1               bd4ea3e, tree  routed       +19.2    0        +10.3        0        0          212,428 (77%)   --             signoff_fourth
+step-engine-route-2        7e674a2        routed       +8.3     0        +5.5         0        0          28,847 (65.2%)  --             signoff_fourth
+step-top-route-2           7e674a2, tree  routed       -4.1     -18.2    -3.3 (shift) 0        136 (edge) 199,312 (77%)   --             signoff_fourth
+step-top-route-3           c5f92a6        routed       -23.4    -64.7    +9.2         0        0          199,219 (77%)   --             signoff_fourth
+retimed-probe              e9181e1, tree  rtl only     --       --       --           --       --         --              --             signoff_fourth
+signoff-top-6-drc          bd4ea3e, tree  drc only     --       --       --           --       stopped    --              --             signoff_fourth
+engine-route-5             c54cb32        routed       +20.6    0        +8.3         0        0          29,359 (61.8%)  --             signoff_fourth
+top-route-i                c54cb32        routed       +27.9    0        +10.1        0        0          212,237 (77%)   --             signoff_fourth
+step-engine-route-3        c54cb32        routed       +11.0    0        +8.2         0        0          29,060 (65.6%)  --             signoff_fourth
+step-top-route-4           c54cb32        routed       +31.1    0        +9.1         0        0          199,329 (77%)   --             signoff_fourth
+flat-timing-4              c54cb32        flat         +1.8     0        +8.3         --       --         --              --             signoff_fourth
+step-flat-timing-1         c54cb32        flat         +25.3    0        +8.2         --       --         --              --             signoff_fourth
+signoff-engine-4           bf5036e        sign-off     +20.7    0        +8.4         --       0          29,359 (61.8%)  85,594 synth   signoff_fourth
+signoff-engine-stepping-2  bf5036e        sign-off     +11.1    0        +8.2         --       0          29,060 (65.6%)  85,594 synth   signoff_fourth
+signoff-top-6              bf5036e        sign-off     killed   --       --           --       not run    --              --             signoff_fourth
+signoff-top-7              bf5036e        sign-off     +28.1    0        +10.1        --       0          212,237 (77%)   39,468 synth   signoff_fourth
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,

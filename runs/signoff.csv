@@ -1,30 +1,44 @@
 name,figure,value
 sdd_engine,bench_codewords_per_kcycle,1312.5
 sdd_engine,bench_latency_cycles,88
-sdd_engine,cell_area_um2,16585.2
+sdd_engine,cell_area_um2,16815.7
 sdd_engine,core_area_um2,47508.2
 sdd_engine,die_area_um2,48358.3
 sdd_engine,excepted_endpoints,0
 sdd_engine,exceptions,2
-sdd_engine,hold_slack_ns,0.009055
+sdd_engine,hold_slack_ns,0.008355
 sdd_engine,period_ns,0.74
-sdd_engine,power_mw,198.98
-sdd_engine,setup_slack_ns,0.009743
+sdd_engine,power_mw,201.758
+sdd_engine,setup_slack_ns,0.020714
 sdd_engine,synth_cells,85594
 sdd_engine,timed_endpoints,94260
-sdd_engine,wire_length_um,837303
+sdd_engine,wire_length_um,840208
+sdd_engine_stepping,bench_codewords_per_kcycle,1312.5
+sdd_engine_stepping,bench_latency_cycles,88
+sdd_engine_stepping,cell_area_um2,16522.2
+sdd_engine_stepping,core_area_um2,44267.1
+sdd_engine_stepping,die_area_um2,45105.9
+sdd_engine_stepping,excepted_endpoints,0
+sdd_engine_stepping,exceptions,2
+sdd_engine_stepping,hold_slack_ns,0.008161
+sdd_engine_stepping,period_ns,0.74
+sdd_engine_stepping,power_mw,200.374
+sdd_engine_stepping,setup_slack_ns,0.011073
+sdd_engine_stepping,synth_cells,85594
+sdd_engine_stepping,timed_endpoints,94260
+sdd_engine_stepping,wire_length_um,855413
 sdd_top,bench_codewords_per_kcycle,1312.5
 sdd_top,bench_latency_cycles,88
-sdd_top,cell_area_um2,9606.11
-sdd_top,core_area_um2,267947
-sdd_top,die_area_um2,267947
+sdd_top,cell_area_um2,9434.73
+sdd_top,core_area_um2,275478
+sdd_top,die_area_um2,275478
 sdd_top,excepted_endpoints,676
 sdd_top,exceptions,21
-sdd_top,hold_slack_ns,0.009611
+sdd_top,hold_slack_ns,0.010077
 sdd_top,max_delays_ns,16.74
 sdd_top,period_ns,0.74
-sdd_top,power_mw,132.814
-sdd_top,setup_slack_ns,-0.022924
-sdd_top,synth_cells,39351
-sdd_top,timed_endpoints,57498
-sdd_top,wire_length_um,1.42439e+06
+sdd_top,power_mw,939.055
+sdd_top,setup_slack_ns,0.028135
+sdd_top,synth_cells,39468
+sdd_top,timed_endpoints,57502
+sdd_top,wire_length_um,1.44632e+06

@@ -103,7 +103,7 @@ vectors:
 test-model:
 	python3 -m unittest discover -s model -t . -v 2>&1 | tail -4
 	python3 -m unittest tests.test_check_targets tests.test_check_slack tests.test_check_flat_timing tests.test_compare_pins tests.test_compare_timing \
-	  tests.test_check_macro_walls 2>&1 | tail -4
+	  tests.test_check_macro_walls tests.test_check_partition_feed 2>&1 | tail -4
 
 test-engine:
 	@mkdir -p $(BUILD)/engine_tb
@@ -147,7 +147,7 @@ slack-top: final-top
 # failure, so reaching the end means every step passed.
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
            final-top slack-top check-top equivalence-top scan-shift-top flat-timing early-engine early-top \
-           check-stepping pins-compare \
+           check-stepping pins-compare partition-feed-top \
            bench-simulator xcheck bench-engine bench-top
 ci:
 	@passed=0; \
@@ -164,7 +164,7 @@ ci:
 # any did. The engine's run comes before the top's, which needs a run of its own on the same GDS.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG := $(if $(filter stepping,$(REVISION)),_stepping)
-SIGNOFF_STEPS = gds-engine signoff-engine gds-top signoff-top macro-walls-top flat-timing scan-shift-engine scan-shift-top \
+SIGNOFF_STEPS = gds-engine signoff-engine gds-top signoff-top macro-walls-top partition-feed-top flat-timing scan-shift-engine scan-shift-top \
                 check-engine check-top slack-engine slack-top
 .PHONY: signoff signoff-engine signoff-top check-stepping
 signoff-engine: gds-engine

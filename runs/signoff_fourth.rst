@@ -190,7 +190,12 @@ adds each partition's own run's power (0.20 W) to its instance, where the
 last pass's run read 132.8 mW in all and 1.07% of drop. The top's grid
 joins each partition's M6 supply pins through 812 V6 vias from its M7
 straps, and the grid did not change but for the strap ends. The row in
-``signoff/pending`` is a ``tool:`` row; no check of the project's own
-stands in for it yet, which is a standing weakness. The flow's timing
+``signoff/pending`` is a ``tool:`` row. The project's own check
+``make partition-feed-top`` (``scripts/check_partition_feed.py``) stands in
+for the feed: it finds a via at every crossing of a top M7 strap with a
+partition's M6 supply pin, 812 per net and partition in the base and 754 in
+the stepping, and its tests fail on a missing via, on pins read unmirrored
+and on a missing partition. No project check computes the drop through
+those vias, which is a standing weakness. The flow's timing
 against sign-off's on this run: within 0.6 ps on the 20 worst endpoints of
 every mode and corner (``excerpts/compare/top_*``).

@@ -113,7 +113,7 @@ TOP_CTS := CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 TOP_ROUTED := $(TOP_CORNERS) CLOCK_TREE_BUILT=1 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 LAYER_ADJUSTMENT=0.2
 TOP_ROUTE_INPUTS := $(TOP_LOAD) $(TOP_SDC) $(TOP_FLOW_SDC) $(ENGINE_LIB_FF)
 
-.PHONY: cts-top groute-top route-top eco-top trim-top final-top gds-top macro-walls-top
+.PHONY: cts-top groute-top route-top eco-top trim-top final-top gds-top macro-walls-top partition-feed-top
 
 cts-top: place-top
 	$(call stage,$(T)/9_cts.stamp,$(T)/8_place.stamp $(TOP_ROUTE_INPUTS) flow/common/clock_tree.tcl flow/common/port_clocks.tcl flow/common/cts.tcl,\
@@ -158,6 +158,12 @@ gds-top: final-top gds-engine
 macro-walls-top: gds-top
 	python3 scripts/check_macro_walls.py --gds $(T)/6_final.gds --def $(T)/6_final.def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --macro fakeram_256x128
+
+# The partitions' supply feed: a via wherever a top strap crosses a partition's supply pin. It
+# stands in for the ir check at the partitions, which takes each one as a single node
+# (signoff/pending, sdd_top*:ir).
+partition-feed-top: final-top abstract-engine
+	python3 scripts/check_partition_feed.py --def $(T)/6_final.def --lef $(E)/abstract/$(ENGINE).lef --macro $(ENGINE)
 
 # Flat timing of the routed levels together, a session for each mode and corner
 FLAT := $(BUILD)/flat

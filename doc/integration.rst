@@ -243,24 +243,31 @@ Standing misses
 ---------------
 
 These misses were open when the views were written. The figures come from
-the last run of each revision that reached them (the run record names them).
+the last run of each revision that reached them (the run record names them:
+``signoff-engine-4``, ``signoff-top-7``, ``signoff-engine-stepping-2`` and
+``signoff-top-stepping-1``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping
 =========================================== ============== ==================== ====================
-top sign-off verdict                        SIGNOFF PASS   no full verdict: 26  not run
-                                                           checks passed, drc
-                                                           run alone
-engine sign-off verdict                     SIGNOFF PASS   SIGNOFF PASS         stopped after 17
-                                                                                checks passed
-partition utilization                       66 +- 1        --                   64.9%
-router violations at the top                0              0                    136 M7 supply-strap
-                                                                                ends 9 nm past the
-                                                                                die
-flow against sign-off, engine outputs       5 ps           up to 39 ps (flow    not compared
-                                                           pessimistic)
+top sign-off verdict                        SIGNOFF PASS   28 checks passed,    SIGNOFF OPEN: 29
+                                                           ir failed            passed, ir open
+engine sign-off verdict                     SIGNOFF PASS   SIGNOFF PASS         SIGNOFF PASS
+IR drop at the top, partition nodes         1.5%           7.7% (VDD), 8.1%     8.2% (VDD), 8.6%
+                                                           (VSS); elsewhere     (VSS); elsewhere
+                                                           0.95% and 0.90%      0.94% and 0.91%
+M4.S.2 at the reorder memories' pin walls   none           134 pairs in the     the same
+                                                           kit's abstract
+flow against sign-off, engine outputs       5 ps           26.3 ps (flow        34.3 ps (flow
+                                                           pessimistic)         pessimistic)
 =========================================== ============== ==================== ====================
 
-The base's top met setup (+5.2 ps) and hold (+5.5 ps) at sign-off, with IR
-drop of 1.07% and 1.01% and no crossing finding; its engine met setup
-(+9.7 ps), hold (+9.1 ps) and IR drop (0.63%).
+The IR and M4.S.2 items are judged by the sign-off command in ways that no
+layout changes: it takes each partition's whole power at a single node on
+M1 at its centre, although the top joins each partition's M6 supply pins by
+a via at every crossing of its M7 straps (812 per net and partition in the
+base, 754 in the stepping); and it draws the kit's own abstract of the
+256x128 memory, whose pins stand 24 nm from its supply bars. Both stay open
+with those reasons. The tops met setup (+28.1 and +31.2 ps) and hold (+10.1
+and +9.1 ps) at sign-off, and the engines setup (+20.7 and +11.1 ps), hold
+(+8.4 and +8.2 ps) and IR drop (0.63% and 0.58%).

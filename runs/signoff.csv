@@ -42,3 +42,18 @@ sdd_top,setup_slack_ns,0.028135
 sdd_top,synth_cells,39468
 sdd_top,timed_endpoints,57502
 sdd_top,wire_length_um,1.44632e+06
+sdd_top_stepping,bench_codewords_per_kcycle,1312.5
+sdd_top_stepping,bench_latency_cycles,88
+sdd_top_stepping,cell_area_um2,9552.06
+sdd_top_stepping,core_area_um2,260416
+sdd_top_stepping,die_area_um2,260416
+sdd_top_stepping,excepted_endpoints,676
+sdd_top_stepping,exceptions,21
+sdd_top_stepping,hold_slack_ns,0.009061
+sdd_top_stepping,max_delays_ns,16.74
+sdd_top_stepping,period_ns,0.74
+sdd_top_stepping,power_mw,933.115
+sdd_top_stepping,setup_slack_ns,0.031168
+sdd_top_stepping,synth_cells,39468
+sdd_top_stepping,timed_endpoints,57502
+sdd_top_stepping,wire_length_um,1.39766e+06

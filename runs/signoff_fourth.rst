@@ -199,3 +199,16 @@ and on a missing partition. No project check computes the drop through
 those vias, which is a standing weakness. The flow's timing
 against sign-off's on this run: within 0.6 ps on the 20 worst endpoints of
 every mode and corner (``excerpts/compare/top_*``).
+
+``signoff-top-stepping-1`` (stepping top, alone on 14 jobs, with the ir row
+in place) says **SIGNOFF OPEN**: 29 checks passed, frozen included (no port
+or pin-order change against the base), and ir open at 8.2% (VDD) and 8.6%
+(VSS), again at the partitions' single nodes; every other node stays within
+0.94% and 0.91%. Setup +31.2 ps, hold +9.1 ps, port skew 17.2 ps, mutants 26
+of 30 and 18 of 20, drc on 533 of 2,664 windows (the walls were missed
+again), levels against ``signoff-engine-stepping-2``. The flow's timing
+against sign-off's: within 1.9 ps on the 20 worst endpoints of every mode
+and corner.
+
+Not run in this pass: one ``make signoff`` from a clean checkout, which runs
+these four in a row; release 1.0 waits for it.

@@ -244,14 +244,14 @@ Standing misses
 
 These misses were open when the views were written. The figures come from
 the last run of each revision that reached them (the run record names them:
-``signoff-engine-4``, ``signoff-top-7``, ``signoff-engine-stepping-2`` and
+``signoff-engine-4``, ``signoff-top-8``, ``signoff-engine-stepping-2`` and
 ``signoff-top-stepping-1``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping
 =========================================== ============== ==================== ====================
-top sign-off verdict                        SIGNOFF PASS   28 checks passed,    SIGNOFF OPEN: 29
-                                                           ir failed            passed, ir open
+top sign-off verdict                        SIGNOFF PASS   SIGNOFF OPEN: 28     SIGNOFF OPEN: 29
+                                                           passed, ir open      passed, ir open
 engine sign-off verdict                     SIGNOFF PASS   SIGNOFF PASS         SIGNOFF PASS
 IR drop at the top, partition nodes         1.5%           7.7% (VDD), 8.1%     8.2% (VDD), 8.6%
                                                            (VSS); elsewhere     (VSS); elsewhere

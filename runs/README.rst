@@ -71,6 +71,7 @@ signoff-engine-stepping-2  bf5036e        sign-off     +11.1    0        +8.2   
 signoff-top-6              bf5036e        sign-off     killed   --       --           --       not run    --              --             signoff_fourth
 signoff-top-7              bf5036e        sign-off     +28.1    0        +10.1        --       0          212,237 (77%)   39,468 synth   signoff_fourth
 signoff-top-stepping-1     640a62f        sign-off     +31.2    0        +9.1         --       0          199,329 (77%)   39,468 synth   signoff_fourth
+signoff-top-8              e5d291a        sign-off     +28.1    0        +10.1        --       0          212,237 (77%)   39,468 synth   signoff_fourth
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,

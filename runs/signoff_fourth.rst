@@ -212,3 +212,7 @@ and corner.
 
 Not run in this pass: one ``make signoff`` from a clean checkout, which runs
 these four in a row; release 1.0 waits for it.
+
+``signoff-top-8`` ran the base's top again with the ir row in place and says
+**SIGNOFF OPEN**: the same 28 checks passed with the same figures, ir open at
+7.7% and 8.1%, drc on the same 563 windows.

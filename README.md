@@ -36,9 +36,10 @@ single `make signoff` that runs all four in a row from a clean checkout was
 - Engine, base: **SIGNOFF PASS** (`signoff-engine-4`, 28 checks).
 - Engine, stepping: **SIGNOFF PASS** (`signoff-engine-stepping-2`, 29 checks,
   frozen included: no port, pin or pin-order change against the base).
-- Top, base: 28 checks passed, **ir failed** (`signoff-top-7`). The run's
-  verdict reads SIGNOFF FAIL, because the pending row for ir was written
-  while it ran. drc, lvs, levels, slack, crossings and mutants passed.
+- Top, base: **SIGNOFF OPEN** (`signoff-top-8`): 28 checks passed and ir
+  open on its pending row; drc, lvs, levels, slack, crossings and mutants
+  passed. The run before it (`signoff-top-7`) had the same findings and read
+  SIGNOFF FAIL, since the ir row was written while it ran.
 - Top, stepping: **SIGNOFF OPEN** (`signoff-top-stepping-1`): 29 checks
   passed, frozen included, and ir open on its pending row; drc, lvs, levels,
   slack, crossings and mutants passed.
@@ -74,7 +75,7 @@ test.
 | Target | Specification | Base | Stepping | Runs | Commit |
 | --- | --- | --- | --- | --- | --- |
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-4`, `signoff-engine-stepping-2` | bf5036e |
-| Top sign-off | SIGNOFF PASS | **not signed off**: 28 passed, ir failed (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-7`, `signoff-top-stepping-1` | bf5036e |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-8`, `signoff-top-stepping-1` | e5d291a |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-7` (bench) | bf5036e |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-7` (bench) | bf5036e |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-4` (bench) | bf5036e |

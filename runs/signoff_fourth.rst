@@ -64,7 +64,7 @@ SRAM clock feeds
 ----------------
 
 In ``step-top-route-2`` the worst setup path was the staging read
-(-4.1 ps), and the ECO's rounds had read +25.9 ps on laypnr's extraction,
+(-4.1 ps), and the ECO's rounds had read +25.9 ps on the router's own extraction,
 30 ps more than sign-off's. With the ECO's aim raised from 25 to 35 ps, the
 next layout (``step-top-route-3``) came out worse, -23.4 ps, and both ECO
 rounds were undone. Its worst path:
@@ -101,9 +101,12 @@ The flat timing of both levels together then read func SS setup +1.8 ps and
 FF hold +8.3 ps in the base (``flat-timing-4``), and +25.3 and +8.2 ps in the
 stepping (``step-flat-timing-1``). The base's worst flat path lies inside a
 partition (``u_engine2``, the decoder's least-reliable-position stage), whose
-own run reads +20.6 ps: in the top the partition's launching register is
-clocked 85 ps after its capturing one, against less alone. It is positive
-and is left as it is.
+own run reads +20.6 ps. This record first put that down to the clock, since
+in the top the partition's launching register is clocked 85 ps after its
+capturing one. That was wrong: common path pessimism removal gives the
+difference back, and the 18.9 ps come from the flat session timing a gate's
+inputs joined, where every layout stage and sign-off time them one by one
+(``runs/flat_timing_partition.rst``).
 
 The reorder memories' walls (M4.S.2)
 ------------------------------------

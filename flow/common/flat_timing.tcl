@@ -14,6 +14,12 @@ read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier sdd_top
 
+# The timer's settings of every layout stage. Without them this session timed a gate's inputs
+# joined, which read 18.9 ps worse than sign-off on one path inside a partition.
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+  source $::env(ESTIMATE_HOOK)
+}
+
 # The partitions are flattened into the top with their instance names as prefixes
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 foreach engine $engines {

@@ -86,6 +86,7 @@ help:
 # Levels
 include flow/engine/engine.mk
 -include flow/top/top.mk
+include eco/eco.mk
 include flow/handoff.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
@@ -130,6 +131,7 @@ bench-simulator:
 
 # Sign-off's function checks; each run gets its own folder
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
+SIGNOFF_FUNCTION_ECO ?= lock,design,bench
 bench-engine:
 	signoff run signoff/sdd_engine.toml --only $(SIGNOFF_FUNCTION) -j 8 --out $(BUILD)/signoff/sdd_engine.function
 
@@ -148,7 +150,8 @@ slack-top: final-top
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
            final-top slack-top check-top equivalence-top scan-shift-top flat-timing early-engine early-top \
            check-stepping pins-compare partition-feed-top \
-           bench-simulator xcheck bench-engine bench-top
+           eco-slack-top eco-verify-top eco-equivalence-top eco-limits eco-limits-demos eco-xcheck \
+           bench-simulator xcheck bench-engine bench-top bench-eco
 ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \
@@ -159,35 +162,65 @@ ci:
 	echo "CI: every step passed"; \
 	echo "$$passed passed, 0 failed"
 
-# Sign-off of every level of both revisions from the routed layouts, with the project's own
-# scripts. Every step runs even when an earlier one fails, and the target fails at the end if
-# any did. The engine's run comes before the top's, which needs a run of its own on the same GDS.
+# Sign-off of release 1.1: both revisions from the RTL to GDS with the counters' ECO laid in, the
+# engines' sign-off, the ECO'd tops' sign-off and the project's own scripts on the ECO'd layouts.
+# The two revisions run side by side, each as one chain of steps that goes on past a failure;
+# the target fails at the end if any step did. Sign-off runs hold a lock, so that only one runs
+# at a time: a top's and an engine's side by side ran out of memory. The own scripts come
+# before a chain's sign-off runs so that they overlap the other chain's. The stages that the
+# stepping takes from the base (synthesis, the base's pins) run first, before the chains.
 # Cores for each run: the engine's checks hold more memory a core than the top's, whose
-# layout checks take most of its time. Runs of the two levels never overlap.
+# layout checks take most of its time.
 SIGNOFF_JOBS_ENGINE ?= 6
 SIGNOFF_JOBS_TOP ?= 14
 SIGNOFF_CONFIG := $(if $(filter stepping,$(REVISION)),_stepping)
-SIGNOFF_STEPS = gds-engine signoff-engine gds-top signoff-top macro-walls-top partition-feed-top partition-drop-top flat-timing scan-shift-engine scan-shift-top \
-                check-engine check-top slack-engine slack-top
-.PHONY: signoff signoff-engine signoff-top check-stepping
+SIGNOFF_LOCK = flock $(BASE_BUILD)/.signoff.lock
+SIGNOFF_STEPS = gds-engine eco-gds-top check-engine slack-engine scan-shift-engine eco-slack-top eco-verify-top eco-check-top \
+                eco-macro-walls-top eco-partition-feed-top eco-flat-timing eco-scan-shift-top eco-limits-routed \
+                signoff-engine eco-partition-drop-top signoff-eco-top
+SIGNOFF_BASE_STEPS = eco-equivalence-top
+SIGNOFF_LOGS = $(BASE_BUILD)/release
+.PHONY: signoff signoff-chain signoff-engine signoff-top signoff-eco-top check-stepping
 signoff-engine: gds-engine
-	signoff run signoff/sdd_engine$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS_ENGINE) --record
+	@mkdir -p $(BASE_BUILD)
+	$(SIGNOFF_LOCK) signoff run signoff/sdd_engine$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS_ENGINE) --record
 
+# The released top's own sign-off, outside the release run
 signoff-top: gds-top
-	signoff run signoff/sdd_top$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS_TOP) --record
+	@mkdir -p $(BASE_BUILD)
+	$(SIGNOFF_LOCK) signoff run signoff/sdd_top$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS_TOP) --record
+
+signoff-eco-top: eco-gds-top
+	@mkdir -p $(BASE_BUILD)
+	$(SIGNOFF_LOCK) signoff run signoff/sdd_top$(SIGNOFF_CONFIG)_eco.toml -j $(SIGNOFF_JOBS_TOP) --record
+
+# One revision's chain; every step runs, and the failed ones are listed in its log's last line
+signoff-chain:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS) $(if $(filter base,$(REVISION)),$(SIGNOFF_BASE_STEPS)); do \
+	  echo "== $(REVISION) $$step $$(date +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $(REVISION):$$step"; \
+	done; \
+	echo "chain $(REVISION): failed:$$failed"; \
+	test -z "$$failed"
 
 signoff:
-	@failed=""; \
-	for revision in base stepping; do \
-	  for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$revision $$step"; \
-	    $(MAKE) --no-print-directory REVISION=$$revision $$step || failed="$$failed $$revision:$$step"; \
-	  done; \
-	done; \
-	for step in xcheck pins-compare; do \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory REVISION=base pins-top eco-source synth-eco $(BASE_BUILD)/eco/limits/cells.v \
+	  > $(SIGNOFF_LOGS)/shared.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/shared.log; exit 1; }; \
+	$(MAKE) --no-print-directory REVISION=base signoff-chain > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=stepping signoff-chain > $(SIGNOFF_LOGS)/stepping.log 2>&1 & stepping=$$!; \
+	wait $$base; base_status=$$?; wait $$stepping; stepping_status=$$?; \
+	grep -h "^== \|^SIGNOFF \|^chain " $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/stepping.log; \
+	failed=""; \
+	[ $$base_status -eq 0 ] || failed="$$failed base"; \
+	[ $$stepping_status -eq 0 ] || failed="$$failed stepping"; \
+	for step in eco-xcheck eco-limits eco-limits-demos eco-pins-compare; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

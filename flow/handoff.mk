@@ -31,7 +31,7 @@ handoff-views: eco-gds-top eco-abstract-top abstract-engine
 	rm -rf $(H)
 	mkdir -p $(H)/gds $(H)/netlist $(H)/sdc $(H)/lef $(H)/lib $(H)/spef
 	for level in $(TOP) $(ENGINE); do \
-	  folder=$(BUILD)/$$level$$( [ $$level = $(TOP) ] && echo /eco ); \
+	  folder=$(BUILD)/$$level$$( [ $$level = $(TOP) ] && echo /eco || true ); \
 	  cp $$folder/6_final.gds $(H)/gds/$$level.gds; \
 	  cp $$folder/6_final.v $(H)/netlist/$$level.v; \
 	  cp $$folder/6_final.spef $(H)/spef/$$level.spef; \

@@ -7,7 +7,11 @@ Findings R12 to R16 came up while the specification was written, and R17
 and R18 in a second review of the plan. R19 to R27 come from a review of the
 stepping's plan (the specification's sections on sizes, floorplan and
 stepping) by a reviewer who had only the requirements and the specification;
-it was made before the first stepping layout. The last column names the testbench
+it was made before the first stepping layout. R28 to R34 come from a review
+of the plan of release 1.1 (the specification's section on release 1.1, the
+interface and the ECO's sign-off table) by a reviewer who had only those and
+the requirements; it was made after the first complete ECO runs, so R29,
+R32 and R33 record a plan that was already being followed. The last column names the testbench
 run, assertion or flow run that covers the finding; runs are the ``+test=``
 names of the top-level testbench.
 
@@ -254,3 +258,56 @@ names of the top-level testbench.
      - No goal is added to the locked limits. The stepping's die is
        261,605 um2, under the base's goal of 279,200 um2.
      - The floorplan stage's die report in the stepping's top flow.
+   * - R28
+     - Every count from 0xFFFF_FFB9 to the limit, the edges 2^32 - 2^k and
+       2^32 - 2^k - 1, 0 and 2^31, with every step each counter's inputs allow:
+       the near-limit logic must give min(count + step, 0xFFFF_FFFF).
+     - none
+     - No mismatch. Below the near condition the count is at most
+       2^32 - 2^k - 1 and the step at most 2^k - 1, so no sum passes the limit.
+     - ``make eco-limits`` (RTL, patched netlist, both ECO'd netlists) and
+       the ECO's equivalence check.
+   * - R29
+     - The data flow section still described the 33-bit carry and select,
+       the structure whose late step missed setup by 22.7 ps in the stepping.
+     - medium
+     - The data flow section gives the function only and refers to the plan's
+       near-limit logic.
+     - Specification text; the ECO's timing in ``eco-step-4``.
+   * - R30
+     - The releases table said a wrapped counter reads ``s - 1`` after step
+       ``s``, which holds only from 0xFFFF_FFFF, and "revision" also names
+       the base and the stepping, which read the same ID.
+     - low
+     - The table says "wraps modulo 2^32" and that both layouts of a release
+       read the same ID.
+     - ``+test=registers`` (ID value) and ``eco-limits-demo-release``.
+   * - R31
+     - The plan claimed that fill is not judged by the frozen table without
+       a run that shows it.
+     - low
+     - The plan names the frozen checks that passed with fill changed.
+     - Sign-off's frozen check in both ECO'd tops.
+   * - R32
+     - ``cells_added`` and ``nets_rerouted`` were not derived from the plan,
+       one bound served both revisions, and the stepping's extra buffers
+       (about twice the base's) were not explained.
+     - medium
+     - Goals per revision, with the buffer counts of each repair given. The
+       two goals are stated as set from the first runs, and the stepping's
+       larger buffer count as not analysed.
+     - Sign-off's goals check in both ECO'd tops.
+   * - R33
+     - The late step was said to come from about 600 um away; the input
+       column and the collector are about 320 um from the spine's middle.
+       The stepping's release 1.0 counter slack was not given.
+     - low
+     - Distance corrected; the stepping's +44.0 ps and both ECO'd figures are
+       given.
+     - ``eco-base-4``, ``eco-step-4`` and the ECO'd tops' sign-off timing.
+   * - R34
+     - "Hold does not change" is not true of new data paths, and read-data
+       bits 0 and 1 are ``reg_clk`` registers fed from the ``clk`` snapshot.
+     - low
+     - Hold and the crossings are judged again by the ECO's sign-off.
+     - Sign-off's slack and crossings checks in both ECO'd tops.

@@ -247,6 +247,39 @@ typical timing view only, which is used at every corner with a 10% derate,
 so every timing figure through an SRAM pin is an estimate, as is the IR
 drop that rests on the SRAM powers above.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top level only, as a functional ECO on each
+revision's release 1.0 layout (the specification's section on release 1.1).
+The figures below are sign-off's frozen figures of runs ``eco-base-6`` and
+``eco-step-6``; the new cones' 699 gates less those that the repairs rebuilt
+are the gates added.
+Software sees two changes: the five counters hold at 0xFFFF_FFFF instead of
+wrapping, and the ID register reads revision 2 (0x5DD0_0802 at
+NUM_TEST_PATTERNS = 8). A driver tells the releases apart by the ID's low
+byte.
+
+=============================== ========================== ==========================
+item                            base                       stepping
+=============================== ========================== ==========================
+registers whose logic changed   162: the five counters and the same
+                                read-data bits 0 and 1
+gates added (new cones)         624                        644
+buffers added by the repairs    998                        1,467
+gates removed (released cones)  717                        664
+released cells moved or resized none                       none
+nets routed again               4,073                      5,555
+ports, pins, outline, clock     unchanged                  unchanged
+tree, scan chains
+=============================== ========================== ==========================
+
+The views that change are the top's: GDS, routed netlist, SPEF, and its
+LEF and timing models, which ``make handoff`` now writes from the ECO'd
+layouts. The top's pins, the SDCs and every view of ``sdd_engine`` are
+those of release 1.0. No register was added, so the scan chains keep their
+lengths and order.
+
 Standing misses
 ---------------
 

@@ -135,8 +135,8 @@ addresses read 0):
 ====== ============ ====== ============ ===========================================
 offset name         access reset        fields
 ====== ============ ====== ============ ===========================================
-0x0000 ID           RO     0x5DD0_0801  [31:16] 0x5DD0, [15:8] NUM_TEST_PATTERNS,
-                                        [7:0] revision 1
+0x0000 ID           RO     0x5DD0_0802  [31:16] 0x5DD0, [15:8] NUM_TEST_PATTERNS,
+                                        [7:0] revision 2
 0x0004 STATUS       RO     --           [0] main domain in reset
 0x0010 TRANS        RW     0x0005_1350  [2:0] t_nn, [6:4] t_nb, [10:8] t_bn,
                                         [14:12] t_bb, [18:16] c_init
@@ -153,11 +153,11 @@ offset name         access reset        fields
 ====== ============ ====== ============ ===========================================
 
 The configuration fields are those of the decoding specification. The ID
-value above is for NUM_TEST_PATTERNS = 24. STATUS bit 0 is 1 from about two
+value above is for NUM_TEST_PATTERNS = 8. STATUS bit 0 is 1 from about two
 ``reg_clk`` cycles after the main domain enters reset until about two
 after it leaves.
 
-Counters are 32 bits, wrap, and are cleared by the main reset only.
+Counters are 32 bits and are cleared by the main reset only.
 ``CW_COUNT``, ``CORR_BITS`` and ``PARITY_FAIL`` count a pair when it is
 released to the output, one ``clk`` cycle before ``pay_valid`` carries it,
 so they never count an even payload that still waits for its partner. A
@@ -165,6 +165,27 @@ read of any counter address takes a new snapshot of all five counters at
 one ``clk`` edge and returns the addressed one, so the five values of one
 snapshot are consistent only within that read. That edge lies between the
 capture edge R and ``rp_ack``.
+
+Each counter steps at most once per ``clk`` cycle:
+
+================ =============================================================
+counter          step
+================ =============================================================
+``CW_COUNT``     2 for each released pair
+``CORR_BITS``    0 to 12, the corrected counts of both payloads of the pair
+``PARITY_FAIL``  0 to 2, the parity-failure flags of both payloads of the pair
+``DROP_COUNT``   0 to 2, the codewords of the beat that are dropped
+``STAGED_COUNT`` 0 or 1
+================ =============================================================
+
+A counter saturates at 0xFFFF_FFFF. Once there, it holds that value until
+the next main reset, and a step that would take it past 0xFFFF_FFFF leaves
+it at exactly 0xFFFF_FFFF. For example, ``CORR_BITS`` at 0xFFFF_FFFC
+followed by a pair with 2 and 3 corrected bits reads 0xFFFF_FFFF, and so
+does ``CW_COUNT`` at 0xFFFF_FFFE after one more pair, although it
+otherwise only holds even values. Saturation changes neither the main
+reset, which clears every counter to 0, nor the snapshot, which copies the
+counters as they stand.
 
 Configuration updates
 ---------------------
@@ -282,3 +303,17 @@ FIFO and staging both full                                         the codeword 
 two codewords of one parity ready for one admission edge           the second slot stays empty at that edge
 write to a read-only or unmapped address                           ignored and acknowledged
 ================================================================== ============================================
+
+Releases
+--------
+
+The releases differ only in the ID's low byte and in what a counter does at
+its limit. Both layouts of a release, the base and the stepping, read the
+same ID.
+
+======= ============= ==================================================
+release ID bits [7:0] counter at 0xFFFF_FFFF
+======= ============= ==================================================
+1.0     1             wraps modulo 2^32
+1.1     2             saturates, as in "Register port"
+======= ============= ==================================================

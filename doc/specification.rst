@@ -416,6 +416,16 @@ as the design review asks in case a later change releases two pairs in one
 cycle. The counters of delivered payloads, corrected bits and parity
 failures count at the release.
 
+From release 1.1 on, all five counters saturate: each one takes
+min(count + step, 0xFFFF_FFFF) in place of the wrapped sum. A step of any
+size that would pass the limit therefore ends on it, and every later step
+leaves it there until the main reset clears the counter. The logic is
+described in the section on release 1.1. The snapshot copies the counters as before. At the lane's rate
+(1,312.9 payloads per 1,000 cycles at 1.35 GHz) ``CW_COUNT`` grows by about
+1.77 billion a second, so it reaches the limit about 2.4 s after a main
+reset. ``CORR_BITS`` at 6 corrected bits a payload would reach it in about
+0.4 s.
+
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -777,3 +787,151 @@ The compare array of the extrinsic update is the stepping's most congested
 logic at 66%. The stepping's engine must route with the base's settings,
 without global-route overflow or detailed-route violations, and its
 congestion report is read over the array before any setting is changed.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the five counters saturate (see Data flow) and sets the
+ID register's revision field to 2 (the interface specification). The
+engines, the pins, the outline, the clock tree and every other cell of the
+released layouts stay as they are. The change is made as a functional ECO
+on the routed top of each revision, because both revisions were released
+from the frozen RTL. The released RTL, testbench and scripts are not
+edited, so make still rebuilds the release 1.0 databases exactly. The RTL
+and testbench change is ``eco/counters_saturate.patch``, which make applies
+to a copy of ``rtl/`` and ``tb/``. The copy is synthesized with the
+released script, and its netlist is the ECO's reference for the gates and
+for equivalence.
+
+Logic
+~~~~~
+
+Each counter's next value comes from ``sdd_saturating_add``, which adds a
+step of ``STEP_BITS`` bits to the 32-bit count (2 for ``CW_COUNT``, whose
+step is 2, and for ``PARITY_FAIL`` and ``DROP_COUNT``, 4 for ``CORR_BITS``,
+1 for ``STAGED_COUNT``). While every bit above the step's width is set (the
+count is within one step of the limit), the sum either stays in those bits
+or passes the limit, so they stay set, and the low bits take all ones on
+their own carry. Elsewhere no step can pass the limit, and the plain sum
+stands. The widths cover every step that the counters' inputs can carry,
+which is more than the decoder gives (``CORR_BITS`` takes two 3-bit counts,
+up to 14, where the decoder corrects at most 6 bits a codeword). For
+example, ``CORR_BITS`` at 0xFFFF_FFF5 with a step of 12 has bits 31 to 4
+set, its low nibble 5 + 12 carries, and the counter reads 0xFFFF_FFFF. The step is the late input (``DROP_COUNT``'s comes from the
+input column and ``CORR_BITS``' from the collector, each about 320 um from
+the middle of the spine), and it meets one OR gate (AO21 for the low bits)
+more than in the plain sum. The wide term, the AND of the high bits, comes from the counter
+itself early in the cycle. A first version took the carry out of a 33-bit sum
+and selected all ones with it: that put the late step through the carry and a
+buffered fan-out of 32, and the stepping's ECO missed setup by 22.7 ps at
+``drop_count_q[18]``. In gates the new logic is about two gates a bit. The ID
+word's revision byte changes from 0x01 to 0x02, which changes the next-state
+logic of read-data bits 0 and 1 only.
+
+No register is added. All 160 counter flops are in the released netlist,
+including ``CW_COUNT`` bit 0, which is always 0 in release 1.0 (the
+counter steps by two) but was kept by synthesis's register policy. At the
+limit that bit becomes 1. The scan chains and their order are therefore
+unchanged, and the scan shift simulation must still pass on the ECO'd
+netlist.
+
+The 162 registers whose next state the patch changes are named in the
+flow (``u_counters`` ``cw_count_q``, ``corr_bits_q``, ``parity_fail_q``,
+``drop_count_q``, ``staged_count_q``, and ``u_regs`` ``rp_rdata[0]`` and
+``rp_rdata[1]``). No tool computes the patch. The script
+``scripts/eco_cones.py`` finds the cones as follows:
+
+1. It takes each named register's data cone in the patched netlist, from
+   the D pin back to register and macro outputs, ports, and the cells
+   that the RTL instantiates (the reset bypass and the clock gates).
+2. It simulates both netlists, the patched one and the routed release,
+   on the same 5,120 random states of every register, port and macro
+   output. Half of the states draw each bit with even odds and the rest
+   with ones or zeros rare (down to 0.1%), so that narrow conditions such
+   as a counter at its limit or a 14-bit address at zero are met too. A
+   net of the patched cone whose values equal those of a routed net is
+   not copied, and the routed net is used instead. Nets that take one
+   value in fewer than 16 states are never matched in this way, a match
+   must hold again on four further sets of 5,120 states, and a net of the
+   released cones that only the named registers read is never used. A
+   named register whose values do not change is an error.
+3. The rest of each cone is copied into the database under new names
+   (``eco_g*`` gates and ``eco_n*`` nets), and each named register's D pin
+   is moved to its new cone.
+4. The gates of the released cones that nothing else reads any more are
+   removed.
+
+A false match in step 2 would make a wrong netlist. Three earlier forms of
+step 2 made one each. With 640 states and no floor, the ID bits and one
+counter bit were matched to their release 1.0 logic (the limit testbench
+failed). With 5,120 states, and again with four further sets, carries of
+``DROP_COUNT``'s and ``STAGED_COUNT``'s released adders were matched to the
+new ones: they differ only in states where the counter's step, which comes
+from wide FIFO logic, is not 0, which random states rarely give (sign-off's
+equivalence and gate-level checks failed, and another set of states showed
+2 differences in 5,120). The released cones are therefore never reused. Each
+ECO'd netlist is first screened on eight more sets of states
+(``make eco-verify-top``, which fails on the release 1.0 netlist), then
+proved by the equivalence check against the patched RTL, and sign-off's
+equivalence checks and the counter-limit testbench run on it too.
+
+Place and timing
+~~~~~~~~~~~~~~~~
+
+The counters and the register block sit in the middle of the spine, and
+the new gates go there. Each new gate starts at the mean place of the
+registers it feeds. With every routed cell locked, the detailed placer
+moves it to the nearest free site. The removed gates free sites in the same
+region, where the spine's use is about 77%. The new gates were sized by
+synthesis for its wire estimate. They are then repaired on the placement's
+wire estimate with every released cell marked untouchable, so only the new
+gates change size and only nets that touch them get buffers. After that the
+touched nets are routed again incrementally, and the final stage's
+extraction and timing run unchanged.
+
+In release 1.0 the counters' worst setup slack at SS was +37.1 ps in the
+base (``corr_bits_q[18]``, run ``top-route-j``) and +44.0 ps in the
+stepping (``corr_bits_q[9]``, run ``step-top-route-5``), against the tops'
+worst +13.2 and +20.9 ps elsewhere. The OR gate on the step's path adds
+about 10 to 15 ps at SS, and the new gates' places and wires some more, so
+the counters must still meet 0.740 ns. After routing, a repair on extracted
+wires may size the new gates and buffer their nets, with every released
+cell locked and untouchable. The ECO'd tops read +12.7 ps (base, worst path
+in the distributor; counters +17.4 ps) and +10.1 ps (stepping, at
+``corr_bits_q[3]``) on the flow's extraction (runs ``eco-base-6`` and
+``eco-step-6``). The 162 changed data paths are new paths for hold too, and
+read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
+snapshot, so hold and the crossings are judged again by the ECO's sign-off
+rather than assumed.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets stand as goals in its sign-off configurations
+(``signoff/sdd_top_eco.toml``, ``signoff/sdd_top_stepping_eco.toml``).
+Each has a ``[frozen]`` table against that revision's release 1.0 routed top
+that keeps the ports, pins, pin order, outline, placement and clock tree.
+The removed gates are listed under ``except``, written by
+``make eco-config``. Fill cells come out where new gates go and are put back
+around them, and the table does not count them: with fill changed at about
+2,000 places and no fill named under ``except``, sign-off's frozen check
+passed all seven items in both revisions (runs ``frozen-base-4`` and
+``frozen-step-4``).
+
+The goals follow from the plan, per revision. No released cell moves or
+changes size, since all of them are locked and untouchable
+(``cells_moved`` and ``cells_resized`` at most 0). The gates removed are
+exactly the ones that the except list names, the released cones' gates that
+nothing else reads: 717 in the base and 664 in the stepping
+(``cells_removed`` at most 800). The script copies 699 gates in each
+revision, more than the two gates a bit of the logic itself, because the
+released counters' adders are never reused (step 2 of the list above) and
+are copied whole with the new logic. The repairs then buffer the new gates'
+nets: on the placement's estimate, aiming 40 ps above zero, 215 and 599
+buffers in the base and 208 and 1,153 in the stepping, and on extracted
+wires 48 and 50 more; why the stepping's first repair needs twice as many
+was not taken further. Runs ``eco-base-6`` and ``eco-step-6`` added 1,622
+and 2,111 cells and routed 4,073 and 5,555 nets again. ``cells_added`` is
+held at 1,800 (base) and 2,350 (stepping), and ``nets_rerouted`` at 4,500
+and 6,100, about a tenth over those runs: these two goals were set from the
+runs rather than derived beforehand.

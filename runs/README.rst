@@ -81,6 +81,22 @@ flat-timing-5              fe8b707        flat         +1.8     0        +8.3   
 signoff-engine-stepping-3  fe8b707        sign-off     +11.1    0        +8.2         --       0          29,060 (65.6%)  85,594 synth   release_1_0
 signoff-top-stepping-2     fe8b707        sign-off     +21.1    0        +9.7         --       0          199,234 (77%)   39,468 synth   release_1_0
 step-flat-timing-2         fe8b707        flat         +20.9    0        +8.2         --       --         --              --             release_1_0
+flat-review-1              40be519        flat         +1.8     0        +8.3         --       --         --              --             flat_timing_partition
+flat-review-2              40be519, tree  flat         +13.2    0        +8.3         --       --         --              --             flat_timing_partition
+engine-review-1            40be519        engine STA   +1.8     --       --           --       --         --              --             flat_timing_partition
+engine-review-2            40be519, tree  engine STA   +20.6    --       --           --       --         --              --             flat_timing_partition
+engine-review-3            40be519, tree  engine STA   +20.6    --       --           --       --         --              --             flat_timing_partition
+step-flat-review-1         40be519        flat         +20.9    --       --           --       --         --              --             flat_timing_partition
+step-flat-review-2         40be519, tree  flat         +20.9    --       --           --       --         --              --             flat_timing_partition
+mutants-1.0                40be519        mutants      --       --       --           --       --         --              --             mutants_top_1_0
+eco-base-1                 573a5bf, tree  ECO          -787.3   -49,569  +10.2        --       0          212,111 (77%)   --             release_1_1_eco
+eco-base-2                 573a5bf, tree  ECO          +5.1     0        +10.2        --       0          212,134 (77%)   --             release_1_1_eco
+eco-base-3                 573a5bf, tree  ECO          +4.3     0        +10.2        --       0          212,147 (77%)   --             release_1_1_eco
+eco-step-3                 573a5bf, tree  ECO          -22.7    -28.4    +9.7         --       0          199,281 (77%)   --             release_1_1_eco
+eco-base-5                 573a5bf, tree  ECO          +10.6    0        +10.2        --       0          212,196 (77%)   --             release_1_1_eco
+eco-step-5                 573a5bf, tree  ECO          +9.3     0        +9.7         --       0          199,428 (77%)   --             release_1_1_eco
+eco-base-6                 573a5bf        ECO          +12.7    0        +10.2        --       0          212,227 (77%)   1,622 added    release_1_1_eco
+eco-step-6                 573a5bf        ECO          +10.1    0        +9.4         --       0          199,410 (77%)   2,111 added    release_1_1_eco
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -130,3 +146,13 @@ became fe8b707. The rows from ``signoff-engine-5`` on are the one
 laid out every stage again and gave the same DEF as ``top-route-j``, the
 engines of ``engine-route-5`` and ``step-engine-route-3``, and the
 stepping's top of ``step-top-route-5``.
+
+The ``flat-review`` and ``engine-review`` rows time the released layouts
+again (``runs/flat_timing_partition.rst``): rows marked "40be519, tree" take
+the layout stages' timer settings, which ``flow/common/flat_timing.tcl`` now
+sources; ``engine-review`` rows time the engine's one path of interest
+alone. ``mutants-1.0`` is sign-off's mutant check alone on the released RTL
+(``runs/mutants_top_1_0.rst``). The ``eco-`` rows are the release 1.1 ECO
+on the release 1.0 layouts, made on working trees that became 573a5bf
+(``runs/release_1_1_eco.rst``); their cells column counts the cells that
+sign-off's frozen check finds added.

@@ -175,10 +175,10 @@ SIGNOFF_JOBS_ENGINE ?= 6
 SIGNOFF_JOBS_TOP ?= 14
 SIGNOFF_CONFIG := $(if $(filter stepping,$(REVISION)),_stepping)
 SIGNOFF_LOCK = flock $(BASE_BUILD)/.signoff.lock
-SIGNOFF_STEPS = gds-engine eco-gds-top check-engine slack-engine scan-shift-engine eco-slack-top eco-verify-top eco-check-top \
+SIGNOFF_STEPS = gds-engine eco-gds-top check-engine slack-engine scan-shift-engine eco-slack-top eco-verify-top \
+                eco-equivalence-top eco-check-top \
                 eco-macro-walls-top eco-partition-feed-top eco-flat-timing eco-scan-shift-top eco-limits-routed \
                 signoff-engine eco-partition-drop-top signoff-eco-top
-SIGNOFF_BASE_STEPS = eco-equivalence-top
 SIGNOFF_LOGS = $(BASE_BUILD)/release
 .PHONY: signoff signoff-chain signoff-engine signoff-top signoff-eco-top check-stepping
 signoff-engine: gds-engine
@@ -197,7 +197,7 @@ signoff-eco-top: eco-gds-top
 # One revision's chain; every step runs, and the failed ones are listed in its log's last line
 signoff-chain:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS) $(if $(filter base,$(REVISION)),$(SIGNOFF_BASE_STEPS)); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $(REVISION) $$step $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $(REVISION):$$step"; \
 	done; \

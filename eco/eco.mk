@@ -173,3 +173,10 @@ eco-verify-top: eco-final-top
 	python3 scripts/eco_cones.py --verify $(TE)/6_final.v --patched $(ES_ECO)/synth.v --liberty $(TOP_LIB_SS) \
 	  --macros fakeram7_64x256 fakeram_256x128 $(ENGINE) --held '*u_bypass' '*u_icg' --registers $(ECO_REGISTERS) \
 	  --checks 8 --report $(TE)/verify.json
+
+# Picture of the ECO'd base top, the ECO's gates and buffers in orange (doc/images, committed
+# with this generator)
+.PHONY: picture-eco
+picture-eco: eco-final-top
+	python3 scripts/layout_picture.py --def $(TE)/6_final.def --lef $(PICTURE_LEF) $(KIT)/lef/fakeram_256x128.lef \
+	  $(E)/abstract/sdd_engine.lef --out doc/images/sdd_top_eco_routed.png --added-since $(T)/6_final.def

@@ -105,7 +105,7 @@ frozen items                --                7 of 7            --              
 screen against patched      --                162 of 162        --                162 of 162
 counter limit testbench     --                LIMITS PASS       --                LIMITS PASS
 equivalence to patched RTL  --                EQUIVALENT        --                EQUIVALENT
-partition drop (VSS)        0.82%             DROP_BASE         0.79%             DROP_STEP
+partition drop (VSS)        0.82%             0.82%             0.79%             0.79%
 =========================== ================= ================= ================= =================
 
 Tests of the change
@@ -134,10 +134,47 @@ equivalence proof only. Sign-off's own testbench cannot reach the limit
 (it may not reach inside the design), so a mutant inside the saturation is
 caught there only if it also changes counting below the limit.
 
+``doc/images/sdd_top_eco_routed.png`` (``make picture-eco``) shows the
+base's ECO'd top with the 1,622 added cells in orange. They lie along the
+spine between the input column and the collector, with a group in the
+channel above the register block: the counters' registers are spread over
+the spine where the release 1.0 placement put them, and the repairs'
+buffers follow the steps' long nets from the input column and the
+collector.
+
 Sign-off of the ECO'd tops
 --------------------------
 
-SIGNOFF_RESULTS
+Each ECO'd top was signed off with its own configuration after its
+engine's run on the same GDS, one run at a time, on the working build.
+``signoff-top-eco-1`` (base, on the cones of ``eco-base-5``) was stopped
+after its gate-level and equivalence checks had failed on the false match
+described above.
+
+============================ ========================== ==========================
+check                        base (``signoff-top-eco-2``) stepping (STEPRUN)
+============================ ========================== ==========================
+verdict                      SIGNOFF OPEN: 29 passed,   STEPVERDICT
+                             ir open on its ``tool:``
+                             row
+setup (SS), hold (FF)        +12.8 ps, +10.2 ps         STEPSLACK
+frozen                       7 of 7 (717 removed gates  STEPFROZEN
+                             excepted)
+goals                        8 of 8                     STEPGOALS
+equiv, rtl, gatesim          passed                     STEPEQ
+mutants                      27 of 30, 18 of 20         STEPMUT
+ir at the partitions' nodes  5.34% (VDD), 5.55% (VSS)   STEPIR
+drc                          563 of 2,812 windows,      STEPDRC
+                             passed; nothing fails
+                             under the M4.S.2 row
+============================ ========================== ==========================
+
+The engines were signed off again as released, SIGNOFF PASS in both
+(``signoff-engine-6``, 28 checks, and ``signoff-engine-stepping-4``, 29),
+with the figures of release 1.0's runs. The five surviving mutants of the
+base run are the release's (``runs/mutants_top_1_0.rst``) less mutant 4,
+which the 1.1 testbench now catches; none lies in the new logic. Excerpts
+are in ``excerpts/``.
 
 Not run
 -------

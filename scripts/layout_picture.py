@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Layout picture of a level from its DEF and LEFs: macros, partitions and cell density.
 
-usage: layout_picture.py --def DEF --lef A.lef [B.lef ...] --out PNG [--width 800]
+usage: layout_picture.py --def DEF --lef A.lef [B.lef ...] --out PNG [--width 800] [--added-since START.def]
 """
 import argparse
 import re
@@ -15,6 +15,7 @@ CORE = (238, 238, 238)
 CELLS = (40, 80, 160)
 MACRO = (200, 60, 40)
 PARTITION = (60, 150, 80)
+HIGHLIGHT = (240, 150, 0)
 
 # Filler and decap cells fill the rows after routing and say nothing of the logic
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -39,7 +40,7 @@ def read_def(path):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
     parts = []
     for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", section, re.S):
-        parts.append((match[2], float(match[3]) / units, float(match[4]) / units, match[5]))
+        parts.append((match[1], match[2], float(match[3]) / units, float(match[4]) / units, match[5]))
     return die, parts
 
 
@@ -59,7 +60,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--added-since", help="a start DEF: instances that it lacks are drawn on top, in orange")
     args = parser.parse_args()
+    highlight = {name for name, *_ in read_def(args.added_since)[1]} if args.added_since else None
 
     sizes = lef_sizes(args.lef)
     (x0, y0, x1, y1), parts = read_def(args.def_path)
@@ -67,7 +70,8 @@ def main():
     width, height = args.width, max(1, round((y1 - y0) * scale))
     area = [0.0] * (width * height)
     blocks = []
-    for master, x, y, orient in parts:
+    marked = []
+    for name, master, x, y, orient in parts:
         if master not in sizes:
             raise SystemExit(f"layout_picture: no LEF size for {master}")
         w, h, kind = sizes[master]
@@ -81,6 +85,8 @@ def main():
         px = min(width - 1, int((x + w / 2 - x0) * scale))
         py = min(height - 1, int((y1 - y - h / 2) * scale))
         area[py * width + px] += w * h
+        if highlight is not None and name not in highlight:
+            marked.append((px, py))
     pixel_area = (1 / scale) ** 2
     pixels = []
     for value in area:
@@ -94,8 +100,13 @@ def main():
             for px in range(max(0, left), min(width, right)):
                 edge = py in (top, bottom - 1) or px in (left, right - 1)
                 pixels[py * width + px] = BACKGROUND if edge else colour
+    for px, py in marked:
+        for qy in range(max(0, py - 1), min(height, py + 2)):
+            for qx in range(max(0, px - 1), min(width, px + 2)):
+                pixels[qy * width + qx] = HIGHLIGHT
     write_png(args.out, pixels, width, height)
-    print(f"layout_picture: {args.out} {width}x{height}, {len(parts)} instances, {len(blocks)} blocks")
+    print(f"layout_picture: {args.out} {width}x{height}, {len(parts)} instances, {len(blocks)} blocks"
+          + (f", {len(marked)} added" if highlight is not None else ""))
 
 
 if __name__ == "__main__":

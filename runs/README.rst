@@ -97,6 +97,11 @@ eco-base-5                 573a5bf, tree  ECO          +10.6    0        +10.2  
 eco-step-5                 573a5bf, tree  ECO          +9.3     0        +9.7         --       0          199,428 (77%)   --             release_1_1_eco
 eco-base-6                 573a5bf        ECO          +12.7    0        +10.2        --       0          212,227 (77%)   1,622 added    release_1_1_eco
 eco-step-6                 573a5bf        ECO          +10.1    0        +9.4         --       0          199,410 (77%)   2,111 added    release_1_1_eco
+signoff-engine-6           40be519, tree  sign-off     +20.7    0        +8.4         --       0          29,359 (61.8%)  85,594 synth   release_1_1_eco
+signoff-engine-stepping-4  573a5bf, tree  sign-off     +11.1    0        +8.2         --       0          29,060 (65.6%)  85,594 synth   release_1_1_eco
+signoff-top-eco-1          573a5bf, tree  sign-off     stopped  --       --           --       not run    --              --             release_1_1_eco
+signoff-top-eco-2          573a5bf        sign-off     +12.8    0        +10.2        --       0          212,227 (77%)   39,862 synth   release_1_1_eco
+signoff-top-stepping-eco-1 573a5bf        sign-off     +10.2    0        +9.4         --       0          199,410 (77%)   39,862 synth   release_1_1_eco
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,

@@ -151,23 +151,21 @@ engine's run on the same GDS, one run at a time, on the working build.
 after its gate-level and equivalence checks had failed on the false match
 described above.
 
-============================ ========================== ==========================
-check                        base (``signoff-top-eco-2``) stepping (STEPRUN)
-============================ ========================== ==========================
-verdict                      SIGNOFF OPEN: 29 passed,   STEPVERDICT
-                             ir open on its ``tool:``
-                             row
-setup (SS), hold (FF)        +12.8 ps, +10.2 ps         STEPSLACK
-frozen                       7 of 7 (717 removed gates  STEPFROZEN
-                             excepted)
-goals                        8 of 8                     STEPGOALS
-equiv, rtl, gatesim          passed                     STEPEQ
-mutants                      27 of 30, 18 of 20         STEPMUT
-ir at the partitions' nodes  5.34% (VDD), 5.55% (VSS)   STEPIR
-drc                          563 of 2,812 windows,      STEPDRC
-                             passed; nothing fails
-                             under the M4.S.2 row
-============================ ========================== ==========================
+============================ ================================== ==========================================
+check                        base (``signoff-top-eco-2``)       stepping (``signoff-top-stepping-eco-1``)
+============================ ================================== ==========================================
+verdict                      SIGNOFF OPEN: 29 passed, ir open   SIGNOFF OPEN: 29 passed, ir open
+                             on its ``tool:`` row               on its ``tool:`` row
+setup (SS), hold (FF)        +12.8 ps, +10.2 ps                 +10.2 ps, +9.4 ps
+frozen                       7 of 7 (717 removed gates          7 of 7 (664 removed gates
+                             excepted)                          excepted)
+goals                        8 of 8                             8 of 8
+equiv, rtl, gatesim          passed                             passed
+mutants                      27 of 30, 18 of 20                 27 of 30, 18 of 20
+ir at the partitions' nodes  5.34% (VDD), 5.55% (VSS)           5.67% (VDD), 5.92% (VSS)
+drc                          563 of 2,812 windows passed;       533 of 2,664 windows passed;
+                             nothing fails under the M4.S.2 row nothing fails under the M4.S.2 row
+============================ ================================== ==========================================
 
 The engines were signed off again as released, SIGNOFF PASS in both
 (``signoff-engine-6``, 28 checks, and ``signoff-engine-stepping-4``, 29),
@@ -180,6 +178,9 @@ Not run
 -------
 
 The clean ``make signoff`` of the release 1.1 commit has not been run yet,
-so release 1.1 has no verdict of its own; the figures above come from the
-working build. CI proves the base's equivalence on every landing, and
+so release 1.1 has no verdict of its own; the figures above, the sign-off
+runs included, come from the working build of 573a5bf. The flow read the
+ECO'd tops' setup within 0.1 ps of sign-off (+12.7 against +12.8 ps, +10.1
+against +10.2 ps); the endpoint-by-endpoint comparison of
+``scripts/compare_timing.py`` was not run on them. CI proves the base's equivalence on every landing, and
 ``make signoff`` both revisions'.

@@ -72,3 +72,18 @@ sdd_top_stepping,setup_slack_ns,0.021099
 sdd_top_stepping,synth_cells,39468
 sdd_top_stepping,timed_endpoints,57502
 sdd_top_stepping,wire_length_um,1.40613e+06
+sdd_top_stepping_eco,bench_codewords_per_kcycle,1312.5
+sdd_top_stepping_eco,bench_latency_cycles,88
+sdd_top_stepping_eco,cell_area_um2,9632.99
+sdd_top_stepping_eco,core_area_um2,260416
+sdd_top_stepping_eco,die_area_um2,260416
+sdd_top_stepping_eco,excepted_endpoints,676
+sdd_top_stepping_eco,exceptions,21
+sdd_top_stepping_eco,hold_slack_ns,0.009439
+sdd_top_stepping_eco,max_delays_ns,16.74
+sdd_top_stepping_eco,period_ns,0.74
+sdd_top_stepping_eco,power_mw,934.196
+sdd_top_stepping_eco,setup_slack_ns,0.010198
+sdd_top_stepping_eco,synth_cells,39862
+sdd_top_stepping_eco,timed_endpoints,57502
+sdd_top_stepping_eco,wire_length_um,1.43504e+06

@@ -25,6 +25,39 @@ the base, and the stepping, whose die is 20.52 um (5.5%) shorter, on
 partitions of 519 rows instead of 557 (the specification's section on the
 stepping; the chip team's notes are in `doc/integration.rst`).
 
+**Release 1.1 is in preparation and not yet cut.** It makes the five
+counters saturate at 0xFFFF_FFFF and sets the ID's revision byte to 2, as a
+functional ECO on both revisions' release 1.0 tops; the engines are the
+released ones (the specification's section on release 1.1, the run record
+`runs/release_1_1_eco.rst`, and `eco/`; the picture
+`doc/images/sdd_top_eco_routed.png` shows the cells it adds to the base's
+top). A release is the commit whose
+clean `make signoff` gives the verdicts, and that run has not been made for
+1.1 yet. On the working build of this commit:
+
+- Both ECO'd tops route with no violation and meet timing on the flow's
+  extraction: base +12.7 ps setup and +10.2 ps hold (`eco-base-6`),
+  stepping +10.1 and +9.4 ps (`eco-step-6`). No released cell moved or
+  changed size; sign-off's frozen check passed all seven items in both, and
+  both ECO'd netlists are proved equivalent to the patched RTL.
+- The counter-limit testbench passes on the patched RTL, the patched
+  netlist and both ECO'd netlists, and fails as it should on release 1.0's
+  RTL, on the old expectation and without the saturation.
+- The own scripts pass on both ECO'd layouts: flat timing (+12.7 and
+  +10.1 ps setup, +8.3 and +8.2 ps hold), scan shift, targets, slack,
+  partitions' feed and drop (0.82% and 0.79%), walls, the patched reset
+  check and the pin comparison.
+- Sign-off: the engines as released, SIGNOFF PASS again in both revisions
+  (`signoff-engine-6`, `signoff-engine-stepping-4`). The base's ECO'd top
+  is **SIGNOFF OPEN** (`signoff-top-eco-2`): 29 checks passed, frozen and
+  the ECO's goals among them, setup +12.8 ps and hold +10.2 ps, mutants 27
+  of 30 and 18 of 20, and ir open on its `tool:` row as in release 1.0
+  (5.34% and 5.55% at the partitions' single nodes). The stepping's ECO'd
+  top is **SIGNOFF OPEN** the same way (`signoff-top-stepping-eco-1`): 29
+  passed, setup +10.2 ps, hold +9.4 ps, mutants 27 of 30 and 18 of 20, ir
+  5.67% and 5.92% at the partitions' nodes. In both, drc passed and notes
+  that nothing fails under the M4.S.2 row.
+
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
 ran the sign-off command on each (the engine before the top, on the same
@@ -74,14 +107,17 @@ Other misses, each with its figure: the flow reads the engines' `scan_out`
 ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
-the late one (`tools/README.rst`); the base's flat timing keeps only +1.8 ps
-of setup inside a partition; CI took 48 minutes at the last landing, against
-an aim of 30.
+the late one (`tools/README.rst`); CI took 48 minutes at the last landing,
+against an aim of 30, and adds the base's ECO and its checks now (about ten
+minutes more, not yet measured). Flat timing's +1.8 ps inside a partition was
+the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
+the released base (`runs/flat_timing_partition.rst`).
 
 The RTL is frozen at commit 788ead5 (see the specification's section on RTL
 freeze, which also gives the reset synchronizer's sign-off findings and their
 fix). Later RTL changes need a reason from a report, a review or a failing
-test.
+test, and are made as ECOs: release 1.1's is a patch in `eco/` on a copy of
+the frozen RTL.
 
 | Target | Specification | Base | Stepping | Runs | Commit |
 | --- | --- | --- | --- | --- | --- |
@@ -123,11 +159,12 @@ and Python 3.11. `make help` lists the targets. The main ones:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels |
-| `make signoff` | both levels of both revisions to GDS, the full sign-off run of each (`--record`, the engine's before the top's), the project's own scripts and the pin comparison; every step runs, and the target fails if any did |
+| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels; then the base's release 1.1 ECO through routing with its slack check, screen and equivalence, the counter-limit testbench and its demonstrations, the reset check and sign-off's lock, design and bench checks on the patched RTL |
+| `make signoff` | release 1.1: both revisions side by side to GDS with the ECO laid in, each engine's full sign-off run and then its ECO'd top's (`--record`, one sign-off run at a time), the project's own scripts on the ECO'd layouts and the pin comparison; every step runs, and the target fails if any did. `make signoff-top` still signs off a released top |
 | `make REVISION=stepping TARGET` | any layout target for the stepping, built in `build/stepping/` from the base's synthesized netlists |
-| `make handoff` | both revisions' views for the chip team (GDS, netlists, SDCs, LEF, Liberty at SS, TT and FF, SPEF, pin comparison) in `build/handoff/` |
+| `make handoff` | both revisions' release 1.1 views for the chip team (GDS, netlists, SDCs, LEF, Liberty at SS, TT and FF, SPEF, pin comparison) in `build/handoff/`; the top's from the ECO'd layout |
 | `make pins-compare` | the stepping's pins against the base's at both levels (`scripts/compare_pins.py`) |
+| `make eco-gds-top` | release 1.1: the counters' ECO laid into the revision's release 1.0 top, through routing, repair, extraction and GDS (`eco/eco.mk`, in `build/.../sdd_top/eco/`) |
 | `make final-engine`, `make final-top` | synthesis and layout through routing, the timing ECO and extraction |
 | `make gds-engine`, `make gds-top` | the GDS of a level |
 | `make abstract-engine` | the routed engine's LEF and its Liberty views for SS, FF and TT, one corner a session |
@@ -158,4 +195,7 @@ engine's own output ports at TT (`runs/signoff_third.rst`).
 | Reorder memories' walls | `make macro-walls-top` | the block's own M4 at the kit's fakeram_256x128 pin walls: nothing over the macro away from its pins and bars, nothing beside a bar's end (`scripts/check_macro_walls.py`, `tests/test_check_macro_walls.py`); stands in for sign-off's drc at the 134 pin and bar pairs of the kit's own abstract (`signoff/pending`) |
 | Partitions' supply feed | `make partition-feed-top` | a via wherever a top-level M7 strap crosses a partition's M6 supply pin (`scripts/check_partition_feed.py`, `tests/test_check_partition_feed.py`); stands in for the feed where sign-off's ir check takes each partition as one node (`signoff/pending`) |
 | Partitions' drop | `make partition-drop-top` | the static drop of the top's M7 straps and V6 vias from sign-off's feed points to the partitions' M6 pins, each partition drawing its own run's power along its pins, within the top's 1.5% (`scripts/partition_drop.py`, `tests/test_partition_drop.py`; it failed at 1.73% on VSS on the layout of `top-route-i`); with the feed check, it stands in for sign-off's ir check at the partitions |
+| ECO screen | `make eco-verify-top` | the ECO'd netlist's changed registers against the patched netlist on 40,960 random states, ahead of the equivalence proof (`scripts/eco_cones.py --verify`; fails on the release 1.0 netlist, and found two false matches in `eco-step-5b`) |
+| ECO equivalence | `make eco-equivalence-top` | the ECO'd routed netlist against the patched RTL |
+| Counter limits | `make eco-limits`, `make eco-limits-demos` | each counter reaching, holding and passing 0xFFFF_FFFF, a main reset clearing it, and ID revision 2, in the patched RTL, the patched netlist and the ECO'd netlist (`tb/sdd_limit_tb.sv` in `eco/counters_saturate.patch`); the demonstrations pass only when the bench fails on release 1.0's RTL, on the old expectation and on a copy without the saturation |
 | Flow against sign-off | `scripts/compare_timing.py` | the flow's final endpoint reports against sign-off's timing of a mode and corner, 20 worst endpoints within 5 ps (`tests/test_compare_timing.py`) |

@@ -107,9 +107,9 @@ Other misses, each with its figure: the flow reads the engines' `scan_out`
 ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
-the late one (`tools/README.rst`); CI took 48 minutes at the last landing,
-against an aim of 30, and adds the base's ECO and its checks now (about ten
-minutes more, not yet measured). Flat timing's +1.8 ps inside a partition was
+the late one (`tools/README.rst`); CI, which now adds the base's ECO and
+its checks, took 53 minutes in a clean clone of b8f599c (every step passed),
+against an aim of 30. Flat timing's +1.8 ps inside a partition was
 the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
 the released base (`runs/flat_timing_partition.rst`).
 

@@ -37,8 +37,8 @@ scan_out     37    out   south   scan chain outputs
 
 Scan chains ``8e`` to ``8e+7`` belong to ``u_engine<e>`` (e = 0..3). Chains 32
 to 35 are the top level's ``clk`` chains and chain 36 its ``reg_clk`` chain.
-In the RTL the top level's scan outputs are driven low, and the chains are
-stitched in the layout. ``pay_data`` is undefined while ``pay_valid`` is 0.
+In the RTL every bit of ``scan_out`` is 0, and the chains are stitched in
+the layout. ``pay_data`` is undefined while ``pay_valid`` is 0.
 
 Sample input
 ------------
@@ -62,13 +62,12 @@ dropped, and the latency bound holds.
 A burst beyond the pattern is absorbed when the input then pauses: a burst
 of ``K`` back-to-back beats (``K`` at most 288) after the lane's pattern,
 followed by at least ``5K/6`` idle cycles, loses nothing. Its codewords may
-take longer than the latency bound, and the block is back to the bound
-within the recovery times of the specification (section "Input pattern and
-burst allowance"). Beyond that allowance, a codeword is dropped when staging
-(128 codewords) is full and the FIFO is full, or when its number would be
-448 or more ahead of the next payload due on the output. Dropped codewords
-count in ``DROP_COUNT``, and every codeword that is not dropped is still
-delivered in order.
+take longer than the latency bound, and every pair whose codewords are
+framed after the gap is within it. Beyond that allowance, a codeword is
+dropped when staging (128 codewords) is full and the FIFO is full, or when
+its number would be 448 or more ahead of the next payload due on the
+output. Dropped codewords count in ``DROP_COUNT``, and every codeword that
+is not dropped is still delivered in order.
 
 A codeword that meets the 448 limit starts a flush. From that codeword on,
 every framed codeword is dropped until all codewords numbered before it
@@ -78,8 +77,12 @@ codewords, so at most 504 of them. After it nothing is left in staging or
 the reorder memory, and input at the admissible pattern is again decoded
 without loss and within the latency bound.
 
-For example, 30 back-to-back beats followed by the lane's pattern without a
-pause stage a few codewords. Later payloads overtake them and park faster
+Both rules count, for the codewords of a beat accepted at edge i, the pairs
+sampled on ``pay_valid`` up to edge i-1 as released.
+
+For example, 30 back-to-back beats after at least 300 cycles of the lane's
+pattern, at any phase, followed by the lane's pattern without a pause,
+stage a few codewords. Later payloads overtake them and park faster
 than the reorder memory drains, so a flush starts 330 to 470 cycles after
 the burst and drops 366 to 387 codewords. Every payload framed from 750
 cycles after the burst's end on is delivered within the latency bound.
@@ -153,18 +156,21 @@ offset name         access reset        fields
 ====== ============ ====== ============ ===========================================
 
 The configuration fields are those of the decoding specification. The ID
-value above is for NUM_TEST_PATTERNS = 8. STATUS bit 0 is 1 from about two
-``reg_clk`` cycles after the main domain enters reset until about two
-after it leaves.
+value above is for NUM_TEST_PATTERNS = 8. A read captured at edge R returns
+in STATUS bit 0 the main domain's reset as sampled at ``reg_clk`` edge R-1:
+1 when that edge comes after ``clk`` edge L+2 and not after edge E0+2 (see
+Resets), either way when it is close to one of them, and in test mode the
+level of ``rst_n`` at that edge.
 
 Counters are 32 bits and are cleared by the main reset only.
 ``CW_COUNT``, ``CORR_BITS`` and ``PARITY_FAIL`` count a pair when it is
 released to the output, one ``clk`` cycle before ``pay_valid`` carries it,
-so they never count an even payload that still waits for its partner. A
-read of any counter address takes a new snapshot of all five counters at
-one ``clk`` edge and returns the addressed one, so the five values of one
-snapshot are consistent only within that read. That edge lies between the
-capture edge R and ``rp_ack``.
+so they never count an even payload that still waits for its partner.
+``DROP_COUNT`` and ``STAGED_COUNT`` count the codewords of a beat accepted
+at edge i at edge i+1. A read of any counter address takes a new snapshot
+of all five counters at one ``clk`` edge and returns the addressed one, so
+the five values of one snapshot are consistent only within that read. That
+edge lies between the capture edge R and ``rp_ack``.
 
 Each counter steps at most once per ``clk`` cycle:
 
@@ -196,8 +202,8 @@ after that. Codewords whose first beat is accepted after the ``reg_clk``
 edge at which the write's ``rp_ack`` is sampled decode with the new values.
 Codewords whose pair was sampled on ``pay_data`` before the write's capture
 edge R decode with the old values. A codeword in between may decode with
-the old values, the new ones, or old values in some passes and new in
-later ones. Its payload still leaves in order and is counted.
+any mix of old and new values, even within one pass. Its payload still
+leaves in order and is counted.
 
 Resets
 ------
@@ -256,10 +262,10 @@ yet 1 after edge L+1 is aborted without an acknowledge, and a write in it
 is lost. ``rp_ack`` is 0 from edge L+2 until transfers resume. The register
 file returns to its reset values, and the ``clk``-side copy follows within
 4 ``clk`` cycles of the reset ending at the latest. The data path keeps
-running, so codewords in flight may decode with a mix of old and reset
-values. The counters keep counting. If ``reg_rst_n`` is then first sampled
-high at edge R0, the first request that can start a transfer is the one
-sampled at edge R0+2.
+running, so codewords in flight may decode with any mix of old and reset
+values, even within one pass. The counters keep counting. If
+``reg_rst_n`` is then first sampled high at edge R0, the first request that
+can start a transfer is the one sampled at edge R0+2.
 
 Both resets together give both effects. The configuration ends equal to the
 reset values whichever reset ends first.
@@ -275,7 +281,7 @@ The outcome wherever two requests meet on one address or resource:
 ================================================================== ============================================
 case                                                               outcome
 ================================================================== ============================================
-configuration write during traffic                                 old, new or mixed values as in
+configuration write during traffic                                 any mix of old and new values as in
                                                                    "Configuration updates", and nothing is lost
 write, then read of one address in the next transfer               the read returns the written value
 two counter reads in consecutive transfers                         each takes its own snapshot, never older

@@ -11,7 +11,9 @@ it was made before the first stepping layout. R28 to R34 come from a review
 of the plan of release 1.1 (the specification's section on release 1.1, the
 interface and the ECO's sign-off table) by a reviewer who had only those and
 the requirements; it was made after the first complete ECO runs, so R29,
-R32 and R33 record a plan that was already being followed. The last column names the testbench
+R32 and R33 record a plan that was already being followed. R35 is a fault
+of the released RTL found by a reset sweep outside the project's own
+testbench, with a single write. The last column names the testbench
 run, assertion or flow run that covers the finding; runs are the ``+test=``
 names of the top-level testbench.
 
@@ -311,3 +313,16 @@ names of the top-level testbench.
      - low
      - Hold and the crossings are judged again by the ECO's sign-off.
      - Sign-off's slack and crossings checks in both ECO'd tops.
+   * - R35
+     - The configuration copy's toggle synchronizer and last-seen flop were
+       cleared by the main reset, so a write whose register change came
+       between the reset's last edge and the next one, and left the toggle
+       at 0, was never loaded into the copy. The engines decoded with the
+       old values until the next write or main reset.
+     - serious
+     - Both flops stay out of the main reset and follow the toggle through
+       it (release 1.1).
+     - ``+test=sweep_main`` on the patched RTL, which ends with the case
+       (``+test=reset_end_write`` alone), and ``eco-reload-demo``, where the
+       case fails on the RTL without the change, only in the step whose
+       change follows the reset's last edge.

@@ -657,12 +657,17 @@ outcomes.
 Configuration crosses to ``clk`` through an update toggle. The register
 block flips it on every write to a configuration register, and once at the
 first edge after the register reset ends. Two flops synchronize it on the
-``clk`` side, and a change reloads the whole ``clk``-side copy from the
-register file. While the main domain is in reset, the copy reloads at every
-edge, so it leaves reset holding what the register file shows. A reset of
-either domain alone therefore always ends with the copy equal to the
-registers. The register file is stable for at least one ``reg_clk`` period
-around the toggle, which covers the synchronizer and the reload.
+``clk`` side, and when the synchronized toggle differs from the last one
+seen, the whole ``clk``-side copy reloads from the register file. While the
+main domain is in reset, the copy reloads at every edge. The synchronizer
+and the last-seen flop have no reset, so they follow the toggle through a
+main reset, and a write whose register change comes in the reset's last
+cycles reloads the copy again once its toggle has crossed. Cleared by the
+reset, they would compare the crossing toggle with a constant and miss a
+write that leaves the toggle at that value. A reset of either domain alone
+therefore always ends with the copy equal to the registers. The register
+file is stable for at least one ``reg_clk`` period around the toggle, which
+covers the synchronizer and the reload.
 
 A counter read raises a request level in the register block. The ``clk``
 side synchronizes it and, when out of reset, loads all five counters into a
@@ -791,15 +796,18 @@ congestion report is read over the array before any setting is changed.
 Release 1.1
 -----------
 
-Release 1.1 makes the five counters saturate (see Data flow) and sets the
-ID register's revision field to 2 (the interface specification). The
+Release 1.1 makes the five counters saturate (see Data flow), sets the
+ID register's revision field to 2 (the interface specification), and keeps
+the configuration copy's toggle synchronizer out of the main reset (see
+Resets and crossings). The
 engines, the pins, the outline, the clock tree and every other cell of the
 released layouts stay as they are. The change is made as a functional ECO
 on the routed top of each revision, because both revisions were released
 from the frozen RTL. The released RTL, testbench and scripts are not
 edited, so make still rebuilds the release 1.0 databases exactly. The RTL
-and testbench change is ``eco/counters_saturate.patch``, which make applies
-to a copy of ``rtl/`` and ``tb/``. The copy is synthesized with the
+and testbench changes are ``eco/counters_saturate.patch`` and
+``eco/config_reload.patch``, which make applies to a copy of ``rtl/`` and
+``tb/``. The copy is synthesized with the
 released script, and its netlist is the ECO's reference for the gates and
 for equivalence.
 
@@ -835,10 +843,18 @@ limit that bit becomes 1. The scan chains and their order are therefore
 unchanged, and the scan shift simulation must still pass on the ECO'd
 netlist.
 
-The 162 registers whose next state the patch changes are named in the
+The configuration copy's two synchronizer flops and its last-seen flop
+lose their synchronous reset. In gates, each loses the AND with the reset
+in front of its data pin and reads the flop or register before it directly
+(through an inverter where the released netlist has only the inverted
+output). These three flops are in the released netlist too, so their chain
+places are unchanged.
+
+The 165 registers whose next state the patches change are named in the
 flow (``u_counters`` ``cw_count_q``, ``corr_bits_q``, ``parity_fail_q``,
-``drop_count_q``, ``staged_count_q``, and ``u_regs`` ``rp_rdata[0]`` and
-``rp_rdata[1]``). No tool computes the patch. The script
+``drop_count_q``, ``staged_count_q``, ``u_regs`` ``rp_rdata[0]`` and
+``rp_rdata[1]``, and ``u_config`` ``u_toggle_sync.stage1_q``,
+``u_toggle_sync.stage2_q`` and ``toggle_seen_q``). No tool computes the patch. The script
 ``scripts/eco_cones.py`` finds the cones as follows:
 
 1. It takes each named register's data cone in the patched netlist, from
@@ -852,8 +868,8 @@ flow (``u_counters`` ``cw_count_q``, ``corr_bits_q``, ``parity_fail_q``,
    net of the patched cone whose values equal those of a routed net is
    not copied, and the routed net is used instead. Nets that take one
    value in fewer than 16 states are never matched in this way, a match
-   must hold again on four further sets of 5,120 states, and a net of the
-   released cones that only the named registers read is never used. A
+   must hold again on twelve further sets of 5,120 states, and a net of
+   the released cones that only the named registers read is never used. A
    named register whose values do not change is an error.
 3. The rest of each cone is copied into the database under new names
    (``eco_g*`` gates and ``eco_n*`` nets), and each named register's D pin
@@ -861,7 +877,7 @@ flow (``u_counters`` ``cw_count_q``, ``corr_bits_q``, ``parity_fail_q``,
 4. The gates of the released cones that nothing else reads any more are
    removed.
 
-A false match in step 2 would make a wrong netlist. Three earlier forms of
+A false match in step 2 would make a wrong netlist. Four earlier forms of
 step 2 made one each. With 640 states and no floor, the ID bits and one
 counter bit were matched to their release 1.0 logic (the limit testbench
 failed). With 5,120 states, and again with four further sets, carries of
@@ -869,7 +885,13 @@ failed). With 5,120 states, and again with four further sets, carries of
 new ones: they differ only in states where the counter's step, which comes
 from wide FIFO logic, is not 0, which random states rarely give (sign-off's
 equivalence and gate-level checks failed, and another set of states showed
-2 differences in 5,120). The released cones are therefore never reused. Each
+2 differences in 5,120). The released cones' own gates are therefore never
+reused. With four further sets, a net of the part of ``DROP_COUNT``'s
+released cone that other logic also reads was matched, and the ECO'd
+netlist differed from the patched one in about half of the screen's sets of
+states. Twelve further sets refuse it. Copying the shared parts as well
+would avoid such matches, but it put 150 to 180 more gates on the counters' paths
+and missed setup by 24.8 ps (base) and 98.0 ps (stepping) after repair. Each
 ECO'd netlist is first screened on eight more sets of states
 (``make eco-verify-top``, which fails on the release 1.0 netlist), then
 proved by the equivalence check against the patched RTL, and sign-off's
@@ -899,7 +921,7 @@ wires may size the new gates and buffer their nets, with every released
 cell locked and untouchable. The ECO'd tops read +12.7 ps (base, worst path
 in the distributor; counters +17.4 ps) and +10.1 ps (stepping, at
 ``corr_bits_q[3]``) on the flow's extraction (runs ``eco-base-6`` and
-``eco-step-6``). The 162 changed data paths are new paths for hold too, and
+``eco-step-6``). The 165 changed data paths are new paths for hold too, and
 read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
 snapshot, so hold and the crossings are judged again by the ECO's sign-off
 rather than assumed.

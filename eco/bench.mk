@@ -106,3 +106,28 @@ eco-limits-demo-mutant: eco-source
 	cp -r $(ECO_SRC)/rtl $(LIMITS_MUTANT_SRC)/
 	patch -s -p1 -d $(LIMITS_MUTANT_SRC) < $(LIMITS_MUTANT_PATCH)
 	$(call limits_demo,demo-mutant,$(call limits_rtl,$(LIMITS_MUTANT_SRC)/rtl),,$$name read [0-9a-f]+. expected ffffffff)
+
+# The main testbench's case of a single write at the end of a main reset, on the patched RTL
+# without the configuration copy's mend: it must fail, and only in the step whose register
+# change comes after the reset's last edge (E0+2). The patched RTL passes it in the bench runs.
+RELOAD_DEMO := $(ECO)/reload_demo
+RELOAD_DEMO_RUN := +test=reset_end_write +seed=16 +period_ns=0.740
+.PHONY: eco-reload-demo
+eco-reload-demo: eco-source
+	@rm -rf $(RELOAD_DEMO) && mkdir -p $(RELOAD_DEMO)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(RELOAD_DEMO)/src/
+	patch -s -R -p1 -d $(RELOAD_DEMO)/src < eco/config_reload.patch
+	cp $(ECO_SRC)/tb/sdd_tb.sv $(RELOAD_DEMO)/src/tb/
+	@printf '%s\n' $(patsubst %sdd_limit_tb.sv,%sdd_tb.sv,$(call limits_rtl,$(RELOAD_DEMO)/src/rtl)) \
+	  | sed 's|$(ECO_SRC)/tb/sdd_tb.sv|$(RELOAD_DEMO)/src/tb/sdd_tb.sv|' > $(RELOAD_DEMO)/files.f
+	@status=0; \
+	$(SIMULATE) -f $(RELOAD_DEMO)/files.f --top sdd_tb $(RELOAD_DEMO_RUN) > $(RELOAD_DEMO)/run.log 2>&1 || status=$$?; \
+	grep -E "^ERROR|^BENCH|^NOTE reset end" $(RELOAD_DEMO)/run.log | head -12 || true; \
+	other=$$(grep -E "single write changing the register after edge" $(RELOAD_DEMO)/run.log | grep -vc "edge E0 + 2 " || true); \
+	if grep -q "^BENCH FAIL" $(RELOAD_DEMO)/run.log && grep -q "after edge E0 + 2 of a main reset" $(RELOAD_DEMO)/run.log \
+	   && [ "$$other" -eq 0 ]; then \
+	  echo "eco-reload-demo: the unmended RTL failed as expected, only with the change after edge E0+2"; \
+	else \
+	  echo "eco-reload-demo: not the expected failure (simulator exit $$status, $$other lines of other steps), see $(RELOAD_DEMO)/run.log"; \
+	  exit 1; \
+	fi

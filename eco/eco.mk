@@ -1,11 +1,13 @@
-# Release 1.1: the counters saturate, as a functional change on the released layouts.
-# The released RTL and testbench stay as they are. The change is a patch, applied here to a
-# copy, and the copy is synthesized for the patched netlist and its equivalence.
+# Release 1.1: the counters saturate and the configuration copy reloads after a write at the end
+# of a main reset, as a functional change on the released layouts. The released RTL and
+# testbench stay as they are. The changes are patches, applied here to a copy, and the copy is
+# synthesized for the patched netlist and its equivalence.
 
 ECO := $(BASE_BUILD)/eco
 ECO_SRC := $(ECO)/src
-# The change, and the testbench's answers to the release's surviving mutants, in this order
-ECO_PATCHES := eco/counters_saturate.patch eco/mutant_tests.patch
+# The counters' change, the testbench's answers to the release's surviving mutants, and the
+# configuration copy's reload, in this order
+ECO_PATCHES := eco/counters_saturate.patch eco/mutant_tests.patch eco/config_reload.patch
 ECO_DESIGN := designs/$(TOP)_eco.json
 ECO_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_TOP_SYNTH_RTL := $(filter-out $(ECO_SRC)/rtl/engine/%,$(ECO_TOP_RTL))
@@ -37,11 +39,13 @@ endif
 
 include eco/bench.mk
 
-# The change laid into each revision's routed top. The registers whose next state the patch
-# changes are the five counters and the two ID bits of the read data register.
+# The change laid into each revision's routed top. The registers whose next state the patches
+# change are the five counters, the two ID bits of the read data register, and the
+# configuration copy's toggle synchronizer and last toggle seen, which leave the main reset.
 TE := $(T)/eco
 ECO_REGISTERS := 'u_counters.cw_count_q[*' 'u_counters.corr_bits_q[*' 'u_counters.parity_fail_q[*' \
-                 'u_counters.drop_count_q[*' 'u_counters.staged_count_q[*' 'u_regs.rp_rdata[0]' 'u_regs.rp_rdata[1]'
+                 'u_counters.drop_count_q[*' 'u_counters.staged_count_q[*' 'u_regs.rp_rdata[0]' 'u_regs.rp_rdata[1]' \
+                 'u_config.u_toggle_sync.stage*' 'u_config.toggle_seen_q*'
 
 eco_layout = $(call layout_env,$(TOP)) $(ECO_LAYOUT_HOOKS) BUILD_DIR=$(TE) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
              NETLIST=$(ES_ECO)/synth.v FLOW_SDC=$(TOP_FLOW_SDC) STAGE_IN=$(2) STAGE_OUT=$(TE)/$(3) $(4) \

@@ -411,7 +411,7 @@ def main():
                         help="patterns (* alone is a wildcard) of the registers whose next state the patch changes")
     parser.add_argument("--held", nargs="*", default=[],
                         help="patterns of cells instantiated in the RTL, which end a cone and stay")
-    parser.add_argument("--checks", type=int, default=4,
+    parser.add_argument("--checks", type=int, default=12,
                         help="further sets of states that every match must hold on")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--edits", help="Tcl edits for the layout session")

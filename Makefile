@@ -104,7 +104,7 @@ vectors:
 test-model:
 	python3 -m unittest discover -s model -t . -v 2>&1 | tail -4
 	python3 -m unittest tests.test_check_targets tests.test_check_slack tests.test_check_flat_timing tests.test_compare_pins tests.test_compare_timing \
-	  tests.test_check_macro_walls tests.test_check_partition_feed tests.test_partition_drop 2>&1 | tail -4
+	  tests.test_check_macro_walls tests.test_check_partition_feed tests.test_partition_drop tests.test_check_handoff_sdc 2>&1 | tail -4
 
 test-engine:
 	@mkdir -p $(BUILD)/engine_tb

@@ -247,6 +247,31 @@ typical timing view only, which is used at every corner with a 10% derate,
 so every timing figure through an SRAM pin is an estimate, as is the IR
 drop that rests on the SRAM powers above.
 
+The hand-off constraints are written from the routed layouts, not copied
+from ``constraints/``. The project's own files take each port's reference
+register from a procedure of the sign-off installation, which a chip-level
+timer does not have. ``make handoff`` reads each mode's constraints on the
+routed level with its SPEF, in one session per corner as sign-off times
+them, and writes them back with the timer's ``write_sdc``. In the result
+(``sdc/LEVEL_MODE_CORNER.sdc``) every port delay is a number counted from a
+named register clock pin (``-reference_pin``), the one nearest the mean
+clock arrival at that corner, and the file holds SDC commands only. The
+register differs from corner to corner, so use each file with its own
+corner's Liberty. A file written from all three corners at once would also
+name the slow corner's library for its driving cells, which a timer loaded
+with another corner's Liberty rejects. Run in OpenSTA on the same netlist
+and SPEF of the base, the sign-off procedure picks other registers, as near
+the mean, and against them the port slack moves by at most 3.3 ps (the
+engine's inputs at SS, through the credit for the common clock path) and by
+at most 1.1 ps at the top.
+
+Before a file is copied, ``scripts/check_handoff_sdc.py`` has OpenSTA read
+it alone, on the level's routed netlist and that corner's Liberty, and
+fails on any message. It also fails unless every port other than the
+clocks has a maximum and a minimum delay, apart from the ports that the
+mode holds constant and those bounded only by ``set_max_delay`` (the
+resets and the scan ports in functional mode).
+
 Release 1.1
 -----------
 

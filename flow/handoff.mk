@@ -13,7 +13,7 @@ top_abstract = $(call top_layout,../engine/abstract.tcl,6_final.odb,abstract/$(1
                FLOW_SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1 ABSTRACT_CORNER=$(1) ABSTRACT_SPEF=$(T)/6_final.spef \
                KIT_LIB="$(2) $(KIT_LIB_DIR)/fakeram_256x128.lib $(3)")
 
-.PHONY: abstract-top handoff-views pins-compare handoff
+.PHONY: abstract-top handoff-constraints handoff-views pins-compare handoff
 
 abstract-top: final-top
 	@mkdir -p $(T)/abstract $(T)/logs/abstract
@@ -25,19 +25,66 @@ abstract-top: final-top
 	  $(T)/abstract/$(TOP)_ff.lib,$(call top_abstract,ff,$(KIT_LIB_FF),$(ENGINE_LIB_FF)))
 	@ls -l $(T)/abstract/*.lef $(T)/abstract/*.lib
 
+# Constraints for the hand-off: each mode's SDC read on the routed level with its parasitics,
+# one corner a session as sign-off times them, and written back by the timer. Every port delay
+# then names the register that the constraints' procedure chose at that corner, and its value.
+CONSTRAINTS_INPUTS := flow/common/handoff_constraints.tcl /opt/signoff/sdc.tcl
+# $(1) mode, $(2) corner, $(3) the corner's Liberty
+engine_constraints = $(call stage,$(E)/sdc/$(1)_$(2).stamp,\
+                     $(E)/6_final.stamp $(ENGINE_LOAD) constraints/$(ENGINE)/$(1).sdc $(CONSTRAINTS_INPUTS),\
+                     $(E)/sdc/$(ENGINE)_$(1)_$(2).sdc,\
+                     $(call engine_layout,common/handoff_constraints.tcl,6_final.odb,sdc/$(ENGINE)_$(1)_$(2).sdc,\
+                     CLOCK_TREE_BUILT=1 KIT_LIB="$(3)" HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(ENGINE)/$(1).sdc \
+                     HANDOFF_SPEF=$(E)/6_final.spef))
+# $(1) mode, $(2) corner, $(3) the corner's Liberty, $(4) the partition's view in it
+top_constraints = $(call stage,$(TE)/sdc/$(1)_$(2).stamp,\
+                  $(TE)/6_final.stamp $(TOP_LOAD) $(TOP_FLOW_SDC) $(TOP_SDC) constraints/$(TOP)/$(1).sdc $(4) $(CONSTRAINTS_INPUTS),\
+                  $(TE)/sdc/$(TOP)_$(1)_$(2).sdc,\
+                  $(call eco_layout,common/handoff_constraints.tcl,$(TE)/6_final.odb,sdc/$(TOP)_$(1)_$(2).sdc,\
+                  CLOCK_TREE_BUILT=1 KIT_LIB="$(3)" HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(TOP)/$(1).sdc \
+                  HANDOFF_SPEF=$(TE)/6_final.spef))
+
+handoff-constraints: final-engine eco-final-top abstract-engine
+	@mkdir -p $(TE)/logs/sdc
+	$(call engine_constraints,func,ss,$(KIT_LIB_SS))
+	$(call engine_constraints,func,tt,$(KIT_LIB_TT))
+	$(call engine_constraints,func,ff,$(KIT_LIB_FF))
+	$(call engine_constraints,shift,ss,$(KIT_LIB_SS))
+	$(call engine_constraints,shift,tt,$(KIT_LIB_TT))
+	$(call engine_constraints,shift,ff,$(KIT_LIB_FF))
+	$(call top_constraints,func,ss,$(TOP_LIB_SS),$(ENGINE_LIB_SS))
+	$(call top_constraints,func,tt,$(TOP_LIB_TT),$(ENGINE_LIB_TT))
+	$(call top_constraints,func,ff,$(TOP_LIB_FF),$(ENGINE_LIB_FF))
+	$(call top_constraints,shift,ss,$(TOP_LIB_SS),$(ENGINE_LIB_SS))
+	$(call top_constraints,shift,tt,$(TOP_LIB_TT),$(ENGINE_LIB_TT))
+	$(call top_constraints,shift,ff,$(TOP_LIB_FF),$(ENGINE_LIB_FF))
+
+# Each written SDC must be plain SDC that OpenSTA reads alone, on the level's netlist and the
+# corner's Liberty, with a delay on every port but the clocks
+check_constraints = python3 scripts/check_handoff_sdc.py --top $(1) --netlist $(2) --liberty $(3) \
+                    --sdc $(4)/sdc/$(1)_func_$(5).sdc $(4)/sdc/$(1)_shift_$(5).sdc
+
 # Views of release 1.1 for the revision that make was given: the top with the counters' ECO
 # laid in (build/.../sdd_top/eco), the partition as released
-handoff-views: eco-gds-top eco-abstract-top abstract-engine
+handoff-views: eco-gds-top eco-abstract-top abstract-engine handoff-constraints
 	rm -rf $(H)
 	mkdir -p $(H)/gds $(H)/netlist $(H)/sdc $(H)/lef $(H)/lib $(H)/spef
+	$(call check_constraints,$(ENGINE),$(E)/6_final.v,$(KIT_LIB_SS),$(E),ss)
+	$(call check_constraints,$(ENGINE),$(E)/6_final.v,$(KIT_LIB_TT),$(E),tt)
+	$(call check_constraints,$(ENGINE),$(E)/6_final.v,$(KIT_LIB_FF),$(E),ff)
+	$(call check_constraints,$(TOP),$(TE)/6_final.v,$(TOP_LIB_SS),$(TE),ss)
+	$(call check_constraints,$(TOP),$(TE)/6_final.v,$(TOP_LIB_TT),$(TE),tt)
+	$(call check_constraints,$(TOP),$(TE)/6_final.v,$(TOP_LIB_FF),$(TE),ff)
 	for level in $(TOP) $(ENGINE); do \
 	  folder=$(BUILD)/$$level$$( [ $$level = $(TOP) ] && echo /eco || true ); \
 	  cp $$folder/6_final.gds $(H)/gds/$$level.gds; \
 	  cp $$folder/6_final.v $(H)/netlist/$$level.v; \
 	  cp $$folder/6_final.spef $(H)/spef/$$level.spef; \
 	  cp $$folder/abstract/$$level.lef $(H)/lef/; \
-	  for corner in ss tt ff; do cp $$folder/abstract/$${level}_$$corner.lib $(H)/lib/; done; \
-	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(H)/sdc/$${level}_$$mode.sdc; done; \
+	  for corner in ss tt ff; do \
+	    cp $$folder/abstract/$${level}_$$corner.lib $(H)/lib/; \
+	    for mode in func shift; do cp $$folder/sdc/$${level}_$${mode}_$$corner.sdc $(H)/sdc/; done; \
+	  done; \
 	done
 	@find $(H) -type f | sort
 
@@ -62,7 +109,8 @@ holds, for the top level sdd_top and the partition sdd_engine:
 
   gds/      routed layout; the top's includes the four partitions
   netlist/  routed netlist, scan chains stitched
-  sdc/      constraints of the functional and scan shift modes (ps, fF)
+  sdc/      constraints of the functional and scan shift modes, a file for each corner (ps,
+            fF); plain SDC, in which each port delay names its reference register
   lef/      abstract
   lib/      timing model at SS, TT and FF, functional mode, written without the port driver
   spef/     parasitics of the routed level

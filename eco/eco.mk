@@ -52,7 +52,8 @@ eco_layout = $(call layout_env,$(TOP)) $(ECO_LAYOUT_HOOKS) BUILD_DIR=$(TE) KIT_L
              $(LAYOUT) flow/$(1) > $(TE)/logs/$(basename $(3)).log 2>&1 \
              || { tail -20 $(TE)/logs/$(basename $(3)).log; exit 1; }
 
-.PHONY: eco-config eco-edits-top eco-cones-top eco-route-top eco-repair-top eco-final-top eco-gds-top eco-slack-top
+.PHONY: eco-config eco-edits-top eco-cones-top eco-route-top eco-repair-top eco-shift-hold-top eco-final-top eco-gds-top \
+        eco-slack-top
 
 ECO_SIGNOFF = signoff/$(TOP)$(SIGNOFF_CONFIG)_eco.toml
 
@@ -83,10 +84,16 @@ eco-repair-top: eco-route-top
 	@grep -h "^functional eco repair" $(TE)/logs/2_repair.log || true
 
 # The same extraction and timing as the released layout's final stage
-eco-final-top: eco-repair-top
-	$(call stage,$(TE)/6_final.stamp,$(TE)/2_repair.stamp $(TOP_ROUTE_INPUTS) $(ENGINE_LIB_TT) $(TOP_SHIFT_SDC) flow/common/final.tcl,\
+# Hold in scan shift, against the shift constraints, where the scan enable is timed
+eco-shift-hold-top: eco-repair-top
+	$(call stage,$(TE)/3_shift_hold.stamp,$(TE)/2_repair.stamp $(TOP_ROUTE_INPUTS) $(TOP_SHIFT_SDC) flow/top/shift_hold_repair.tcl,$(TE)/3_shift_hold.odb,\
+	  $(call eco_layout,top/shift_hold_repair.tcl,$(TE)/2_repair.odb,3_shift_hold.odb,$(TOP_ROUTED) FLOW_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=5 SHIFT_HOLD_BUFFER=BUFx2_ASAP7_75t_R))
+	@grep -h "^shift hold repair" $(TE)/logs/3_shift_hold.log || true
+
+eco-final-top: eco-shift-hold-top
+	$(call stage,$(TE)/6_final.stamp,$(TE)/3_shift_hold.stamp $(TOP_ROUTE_INPUTS) $(ENGINE_LIB_TT) $(TOP_SHIFT_SDC) flow/common/final.tcl,\
 	  $(TE)/6_final.def $(TE)/6_final.v $(TE)/6_final.spef,\
-	  $(call eco_layout,common/final.tcl,$(TE)/2_repair.odb,6_final.odb,$(TOP_ROUTED) KIT_LIB_TYPICAL="$(TOP_LIB_TT)"))
+	  $(call eco_layout,common/final.tcl,$(TE)/3_shift_hold.odb,6_final.odb,$(TOP_ROUTED) KIT_LIB_TYPICAL="$(TOP_LIB_TT)"))
 	@grep -h "^6_final" $(TE)/logs/6_final.log || true
 
 eco-gds-top: eco-final-top gds-engine

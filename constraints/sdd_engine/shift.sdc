@@ -5,11 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Test inputs
-# scan_en is high for the whole of shift: every scan flop takes its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -26,9 +21,13 @@ if {![info exists ::abstract_view]} {
 set_load 4 [all_outputs]
 
 # Tester interface
+# scan_en is not held here: it falls for each capture and rises again before the next shift,
+# so its tree to every scan flop and clock gate is timed like any other input. The capture
+# edge runs at the shift clock, which times the functional paths at 10 ns as well.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_in*}]
+set tester_inputs [get_ports {rst_n eng_phase* in_valid in_seq* in_data* cfg* scan_en scan_in*}]
+set_input_delay {*}$outside -max 2000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -6,10 +6,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift enable
-# scan_en selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -30,7 +26,10 @@ set register_reference [at_mean_arrival reg_clk]
 
 # Ports on clk
 # The tester drives every port, resets and test_mode included, synchronously to its clock.
-set main_inputs {rst_n smp_valid smp_data[*] test_mode}
+# scan_en is not held here: it falls for each capture and rises again before the next shift,
+# so its tree to every scan flop and clock gate is timed like any other input. The capture
+# edge runs at the shift clock, which times the functional paths at 10 ns as well.
+set main_inputs {rst_n smp_valid smp_data[*] scan_en test_mode}
 set main_outputs {pay_valid pay_data[*]}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend main_inputs "scan_in\[$chain\]"
@@ -50,6 +49,13 @@ set_input_delay {*}$register_reference -max 2000 $register_inputs
 set_input_delay {*}$register_reference -min 0 $register_inputs
 set_output_delay {*}$register_reference -max 2000 $register_outputs
 set_output_delay {*}$register_reference -min 0 $register_outputs
+
+# scan_en and test_mode also reach the registers on reg_clk (chain 36 and the register reset),
+# so their budget is given against reg_clk as well. From clk alone those paths would fall
+# under the crossings' bound below, which has no hold check.
+set both_domains [get_ports {scan_en test_mode}]
+set_input_delay {*}$register_reference -max 2000 -add_delay $both_domains
+set_input_delay {*}$register_reference -min 0 -add_delay $both_domains
 
 # Crossings between clk and reg_clk
 # Chains stay within one domain, so shifting never crosses. The functional crossings

@@ -125,12 +125,64 @@ ports                                    clock     input (ps)    output (ps)    
 ``rp_ack``, ``rp_rdata``                 reg_clk   --            0 to 2000      functional
 every port                               clk or    0 to 2000     0 to 2000      scan shift
                                          reg_clk
+``scan_en``, ``test_mode``               clk and   0 to 2000     --             scan shift
+                                         reg_clk
 ======================================== ========= ============= ============== ====================
 
 The resets are asynchronous. In functional mode ``rst_n`` reaches its
 synchronizer within 740 ps and ``reg_rst_n`` within 4,000 ps, without a hold
 check. The scan ports are held still in functional mode and get the bounds
 of shift (2,000 ps, and 4,000 ps for chain 36 on ``reg_clk``).
+
+In scan shift the tester holds ``scan_en`` at 1 while the chains shift and
+lowers it for each capture, which runs at the shift clock. The shift
+constraints therefore time ``scan_en`` like any other input, to the scan
+enable of every scan flop and the test enable of every clock gate, and they
+time the functional paths at 10 ns as well. ``scan_en`` reaches registers in
+both clock domains, as ``test_mode`` does through the two reset bypasses, so
+both are timed against ``clk`` and against ``reg_clk``. Each partition's
+``scan_en`` pin has the same budget of 0 to 2,000 ps. The partitions' timing
+models are written from the functional constraints, which hold ``scan_en``
+at 0, so they carry no check at that pin, and the paths from the block's
+port into the partitions' flops are timed only flat, with the netlists and
+parasitics of both levels.
+
+The paths from ``scan_en`` were timed by a timing session with the shift
+constraints, one level, revision and corner (SS, TT and FF) at a time, on
+each level's extracted parasitics: the released partitions, and the ECO'd
+tops of release 1.1 (runs ``scan-enable-1.0`` and ``scan-enable-eco``). The
+table gives the worst slack over the three corners, with its corner. Every
+endpoint in the port's fan-out is timed, except the four partition pins at
+the top, where the timing models have no check. Flat timing of the ECO'd
+tops with the partitions (runs ``eco-flat-base-7`` and ``eco-flat-step-7``)
+times every endpoint and meets hold in shift by at least +8.3 and +8.2 ps
+at FF, the scan-enable paths included.
+
+========== =================================== ========= ============== ============
+revision   timing                              endpoints setup (ps)     hold (ps)
+========== =================================== ========= ============== ============
+base       ``sdd_engine`` alone                22,461    +6,329.2 (SS)  -46.0 (SS)
+base       ``sdd_top``, partitions as models   12,417    +5,422.2 (SS)  +41.7 (FF)
+stepping   ``sdd_engine`` alone                22,461    +6,438.5 (SS)  -48.7 (SS)
+stepping   ``sdd_top``, partitions as models   12,417    +5,174.6 (SS)  +14.2 (FF)
+========== =================================== ========= ============== ============
+
+The endpoints are the scan enables of 22,424 scan flops and the test
+enables of 37 clock gates in a partition, and 12,382 and 35 at the top.
+Hold is missed at one scan flop in each partition, on the port's own net,
+and these stand as misses of the shift budget: ``u_control.tag_seq[15]``
+(base) and ``u_config.cfg_q[40]`` (stepping), each clocked 42 to 51 ps
+after the register that the budget counts from. Sign-off also finds the
+port wired to that flop with no buffer between. The layout flow never
+repaired these paths, because it repairs hold in functional mode, where
+``scan_en`` is held at 0, and the partition is not laid out again in
+release 1.1. Flat, the top's buffer tree delays ``scan_en`` so that every
+partition endpoint holds by at least 306 ps (measured on the release 1.0
+tops). At the stepping's top, ``u_distributor.g_stage[3].word_q[5]``, one
+buffer from the port, missed by 12.9 ps, and the ECO puts two buffers in
+front of it.
+``test_mode`` meets its budget at both tops, at all 940 endpoints (worst
+setup +6,075.8 ps at SS and hold +95.9 ps at FF, in the base).
 
 Inside the block, the spine gives each partition 40% of the cycle at its
 ports: every partition input is registered at its edge and every output
@@ -166,10 +218,10 @@ The chip must meet these rules from the interface specification (section
   at the second ``reg_clk`` edge after the edge at which ``reg_rst_n`` is
   first sampled high.
 
-The scan shift mode has ``scan_en`` at 1, and ``test_mode`` at 1 bypasses
-both reset synchronizers, so that each reset pin acts at the next edge. In
-functional mode both are 0. Every flop is on one of 37 chains, each in one
-clock domain:
+In scan shift ``scan_en`` is 1 while the chains shift and 0 for each
+capture, and ``test_mode`` at 1 bypasses both reset synchronizers, so that
+each reset pin acts at the next edge. In functional mode both are 0. Every
+flop is on one of 37 chains, each in one clock domain:
 
 ============ ============================ ========== =========================
 chains       owner                        clock      flops per chain
@@ -240,7 +292,7 @@ scan chains                     stitched by location       same lengths, own ord
 =============================== ========================== ==========================
 
 ``make handoff`` writes both revisions' views into ``build/handoff``: GDS,
-routed netlists, the SDC of each mode, LEF abstracts, timing models at SS,
+routed netlists, the SDC of each mode and corner, LEF abstracts, timing models at SS,
 TT and FF, the SPEF of each level and the pin comparison. The kit has one
 set of extraction rules, so one SPEF serves every corner. The SRAMs have a
 typical timing view only, which is used at every corner with a 10% derate,
@@ -277,40 +329,61 @@ Release 1.1
 
 Release 1.1 changes the top level only, as a functional ECO on each
 revision's release 1.0 layout (the specification's section on release 1.1).
-The figures below are sign-off's frozen figures of runs ``eco-base-6`` and
-``eco-step-6``; the new cones' 699 gates less those that the repairs rebuilt
-are the gates added.
-Software sees two changes: the five counters hold at 0xFFFF_FFFF instead of
-wrapping, and the ID register reads revision 2 (0x5DD0_0802 at
-NUM_TEST_PATTERNS = 8). A driver tells the releases apart by the ID's low
-byte.
+Software sees three changes. The five counters hold at 0xFFFF_FFFF instead
+of wrapping. The ID register reads revision 2 (0x5DD0_0802 at
+NUM_TEST_PATTERNS = 8), so a driver tells the releases apart by the ID's
+low byte. A configuration write whose register change falls in the last
+``clk`` cycle of a main reset now reaches the engines. In release 1.0 such
+a write was lost when it was an odd-numbered configuration write since the
+register reset (the first, the third, and so on): the registers read back
+the new value while the engines kept the old one until the next write or
+main reset. With release 1.0, software can avoid it by writing the
+configuration again after every main reset, once STATUS bit 0 reads 0.
+
+The figures below are the flow's counts of runs ``eco-base-7`` and
+``eco-step-7``, which sign-off's frozen check confirms
+(``signoff-top-eco-3``, ``signoff-top-stepping-eco-2``). The new cones'
+671 gates less those that the repairs rebuilt are the gates added.
 
 =============================== ========================== ==========================
 item                            base                       stepping
 =============================== ========================== ==========================
-registers whose logic changed   162: the five counters and the same
-                                read-data bits 0 and 1
-gates added (new cones)         624                        644
-buffers added by the repairs    998                        1,467
-gates removed (released cones)  717                        664
+registers whose logic changed   165: the five counters,    the same
+                                read-data bits 0 and 1,
+                                the configuration copy's
+                                toggle synchronizer and
+                                last toggle seen
+gates added (new cones)         626                        639
+buffers added by the repairs    834                        1,127, two of them for
+                                                           scan-enable hold in shift
+gates removed (released cones)  720                        667
 released cells moved or resized none                       none
-nets routed again               4,073                      5,555
+nets routed again               not counted                4,769
 ports, pins, outline, clock     unchanged                  unchanged
 tree, scan chains
 =============================== ========================== ==========================
 
-The views that change are the top's: GDS, routed netlist, SPEF, and its
+The views that change are the top's GDS, routed netlist, SPEF, and its
 LEF and timing models, which ``make handoff`` now writes from the ECO'd
-layouts. The top's pins, the SDCs and every view of ``sdd_engine`` are
-those of release 1.0. No register was added, so the scan chains keep their
-lengths and order.
+layouts, and the constraints of both levels, which are now written from the
+routed layouts (see Revisions above). The top's pins and the
+partition's layout and views are those of release 1.0. No register was
+added, so the scan chains keep their lengths and order.
 
 Standing misses
 ---------------
 
 These misses are open in release 1.0 (commit fe8b707). The figures come
 from its ``make signoff`` run (``signoff-engine-5``, ``signoff-top-9``,
-``signoff-engine-stepping-3`` and ``signoff-top-stepping-2``).
+``signoff-engine-stepping-3`` and ``signoff-top-stepping-2``). The working
+build of release 1.1 keeps them and adds the partitions' scan-enable hold
+in shift (see Port budgets), for which sign-off fails each engine: slack, with
+``scan_en`` hold at -45.2 ps (base) and -48.0 ps (stepping) at SS, and
+electrical, whose ``port_buffers`` item finds the port wired to that flop
+with no buffer (``signoff-engine-7``, ``signoff-engine-stepping-5``).
+Functional timing still meets (setup +20.7 and +11.1 ps, hold +8.4 and
++8.2 ps).
+The ECO'd tops are listed under Release 1.1 above.
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

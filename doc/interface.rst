@@ -313,13 +313,16 @@ write to a read-only or unmapped address                           ignored and a
 Releases
 --------
 
-The releases differ only in the ID's low byte and in what a counter does at
-its limit. Both layouts of a release, the base and the stepping, read the
-same ID.
+The releases differ only in the ID's low byte, in what a counter does at
+its limit, and in a configuration write at the end of a main reset. Both
+layouts of a release, the base and the stepping, read the same ID.
 
-======= ============= ==================================================
-release ID bits [7:0] counter at 0xFFFF_FFFF
-======= ============= ==================================================
-1.0     1             wraps modulo 2^32
-1.1     2             saturates, as in "Register port"
-======= ============= ==================================================
+======= ============= ================================ ==========================================
+release ID bits [7:0] counter at 0xFFFF_FFFF           write whose register change falls between
+                                                       ``clk`` edges E0+2 and E0+3
+======= ============= ================================ ==========================================
+1.0     1             wraps modulo 2^32                lost by the engines when it is an
+                                                       odd-numbered configuration write since
+                                                       the register reset (first, third, ...)
+1.1     2             saturates, as in "Register port" as in "Where requests meet"
+======= ============= ================================ ==========================================

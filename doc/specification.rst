@@ -918,13 +918,25 @@ worst +13.2 and +20.9 ps elsewhere. The OR gate on the step's path adds
 about 10 to 15 ps at SS, and the new gates' places and wires some more, so
 the counters must still meet 0.740 ns. After routing, a repair on extracted
 wires may size the new gates and buffer their nets, with every released
-cell locked and untouchable. The ECO'd tops read +12.7 ps (base, worst path
-in the distributor; counters +17.4 ps) and +10.1 ps (stepping, at
-``corr_bits_q[3]``) on the flow's extraction (runs ``eco-base-6`` and
-``eco-step-6``). The 165 changed data paths are new paths for hold too, and
-read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
+cell locked and untouchable. The ECO'd tops read +10.5 ps (base, worst path
+in the distributor, 2.7 ps below release 1.0's, from the new wires beside
+it; counters +32.0 ps) and +17.4 ps (stepping, in the distributor; counters
++21.5 ps at ``corr_bits_q[4]``) on the flow's extraction (runs ``eco-base-7``
+and ``eco-step-7``). The 165 changed data paths are new paths for hold too,
+and read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
 snapshot, so hold and the crossings are judged again by the ECO's sign-off
 rather than assumed.
+
+The scan-shift constraints time ``scan_en`` as an input within the shift
+budget. In the stepping one scan-enable pin,
+``u_distributor.g_stage[3].word_q[5]``, missed hold by 13.0 ps. A last ECO
+step finds the scan-enable pins with less than 5 ps of hold slack in shift
+and puts a ``BUFx2`` in front of each, one round at a time, with every
+placed cell held. The stepping took two rounds (-13.0 to +2.3 ps, then
++14.0 ps at FF on the final extraction), and the base needed none. A
+general hold repair in that step put 167 buffers in for the one pin. The
+engines' own scan-enable pins are inside the partition, which this release
+does not touch (see the integration notes' standing misses).
 
 ECO targets
 ~~~~~~~~~~~
@@ -944,16 +956,17 @@ The goals follow from the plan, per revision. No released cell moves or
 changes size, since all of them are locked and untouchable
 (``cells_moved`` and ``cells_resized`` at most 0). The gates removed are
 exactly the ones that the except list names, the released cones' gates that
-nothing else reads: 717 in the base and 664 in the stepping
-(``cells_removed`` at most 800). The script copies 699 gates in each
+nothing else reads: 720 in the base and 667 in the stepping
+(``cells_removed`` at most 800). The script copies 671 gates in each
 revision, more than the two gates a bit of the logic itself, because the
 released counters' adders are never reused (step 2 of the list above) and
 are copied whole with the new logic. The repairs then buffer the new gates'
-nets: on the placement's estimate, aiming 40 ps above zero, 215 and 599
-buffers in the base and 208 and 1,153 in the stepping, and on extracted
-wires 48 and 50 more; why the stepping's first repair needs twice as many
-was not taken further. Runs ``eco-base-6`` and ``eco-step-6`` added 1,622
-and 2,111 cells and routed 4,073 and 5,555 nets again. ``cells_added`` is
-held at 1,800 (base) and 2,350 (stepping), and ``nets_rerouted`` at 4,500
-and 6,100, about a tenth over those runs: these two goals were set from the
-runs rather than derived beforehand.
+nets: on the placement's estimate, aiming 40 ps above zero, 180 and 537
+buffers in the base and 177 and 879 in the stepping, and on extracted
+wires 29 and 22 more; why the stepping's first repair needs more was not
+taken further. The stepping's shift step adds 2. Runs ``eco-base-7`` and
+``eco-step-7`` added 1,460 and 1,766 cells and routed not counted and
+4,769 nets again. ``cells_added`` is held at 1,800 (base) and 2,350
+(stepping), and ``nets_rerouted`` at 4,500 and 6,100. These two goals were
+set from the first runs of the counters' change, about a tenth over them,
+rather than derived beforehand.

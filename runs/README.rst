@@ -102,6 +102,19 @@ signoff-engine-stepping-4  573a5bf, tree  sign-off     +11.1    0        +8.2   
 signoff-top-eco-1          573a5bf, tree  sign-off     stopped  --       --           --       not run    --              --             release_1_1_eco
 signoff-top-eco-2          573a5bf        sign-off     +12.8    0        +10.2        --       0          212,227 (77%)   39,862 synth   release_1_1_eco
 signoff-top-stepping-eco-1 573a5bf        sign-off     +10.2    0        +9.4         --       0          199,410 (77%)   39,862 synth   release_1_1_eco
+eco-base-shared            25a990b, tree  ECO          -24.8    --       +10.2        --       not run    --              854 copied     release_1_1_reload
+eco-step-shared            25a990b, tree  ECO          -98.0    --       +9.7         --       not run    --              824 copied     release_1_1_reload
+eco-step-hold-general      25a990b, tree  shift ECO    --       --       +9.7         --       0          --              167 buffers    release_1_1_reload
+eco-base-7                 d8acec1        ECO          +10.5    0        +10.2        --       0          212,200 (77%)   1,460 added    release_1_1_reload
+eco-step-7                 d8acec1        ECO          +17.4    0        +9.7         --       0          199,373 (77%)   1,766 added    release_1_1_reload
+eco-flat-base-7            d8acec1        flat         +10.5    0        +8.3         --       --         --              --             release_1_1_reload
+eco-flat-step-7            d8acec1        flat         +17.4    0        +8.2         --       --         --              --             release_1_1_reload
+scan-enable-1.0            25a990b, tree  shift STA    --       --       -48.7        --       --         --              --             release_1_1_reload
+scan-enable-eco            d8acec1        shift STA    --       --       +14.2        --       --         --              --             release_1_1_reload
+signoff-engine-stepping-5  d8acec1        sign-off     +11.1    0        -48.0 shift  --       0          29,060 (65.6%)  85,594 synth   release_1_1_reload
+signoff-engine-7           d8acec1        sign-off     +20.7    0        -45.2 shift  --       0          29,359 (61.8%)  85,594 synth   release_1_1_reload
+signoff-top-stepping-eco-2 60dfd85        sign-off     +16.8    0        +9.7         --       0          199,373 (77%)   40,075 synth   release_1_1_reload
+signoff-top-eco-3          60dfd85        sign-off     running  --       --           --       running    212,200 (77%)   40,075 synth   release_1_1_reload
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -161,3 +174,14 @@ alone. ``mutants-1.0`` is sign-off's mutant check alone on the released RTL
 on the release 1.0 layouts, made on working trees that became 573a5bf
 (``runs/release_1_1_eco.rst``); their cells column counts the cells that
 sign-off's frozen check finds added.
+
+The rows of ``runs/release_1_1_reload.rst`` lay the configuration reload
+into the ECO as well and time ``scan_en`` in shift. Rows marked "25a990b,
+tree" were trials on the working tree after that commit: copying the
+released cones' shared parts (``-shared``), a general hold repair in the
+shift step (``eco-step-hold-general``), and the scan-enable timing of the
+release 1.0 layouts with the new shift constraints (``scan-enable-1.0``,
+worst hold over both levels and revisions). The rows at d8acec1 were made
+on the working build whose scripts and constraints that commit holds; their
+cells column is the flow's count against the released DEF, and the
+``scan-enable-eco`` row gives the ECO'd tops' worst ``scan_en`` hold.

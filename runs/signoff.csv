@@ -5,13 +5,13 @@ sdd_engine,cell_area_um2,16815.7
 sdd_engine,core_area_um2,47508.2
 sdd_engine,die_area_um2,48358.3
 sdd_engine,excepted_endpoints,0
-sdd_engine,exceptions,2
-sdd_engine,hold_slack_ns,0.008355
+sdd_engine,exceptions,1
+sdd_engine,hold_slack_ns,-0.04518
 sdd_engine,period_ns,0.74
 sdd_engine,power_mw,201.758
 sdd_engine,setup_slack_ns,0.020714
 sdd_engine,synth_cells,85594
-sdd_engine,timed_endpoints,94260
+sdd_engine,timed_endpoints,116721
 sdd_engine,wire_length_um,840208
 sdd_engine_stepping,bench_codewords_per_kcycle,1312.5
 sdd_engine_stepping,bench_latency_cycles,88
@@ -19,13 +19,13 @@ sdd_engine_stepping,cell_area_um2,16522.2
 sdd_engine_stepping,core_area_um2,44267.1
 sdd_engine_stepping,die_area_um2,45105.9
 sdd_engine_stepping,excepted_endpoints,0
-sdd_engine_stepping,exceptions,2
-sdd_engine_stepping,hold_slack_ns,0.008161
+sdd_engine_stepping,exceptions,1
+sdd_engine_stepping,hold_slack_ns,-0.04801
 sdd_engine_stepping,period_ns,0.74
 sdd_engine_stepping,power_mw,200.374
 sdd_engine_stepping,setup_slack_ns,0.011073
 sdd_engine_stepping,synth_cells,85594
-sdd_engine_stepping,timed_endpoints,94260
+sdd_engine_stepping,timed_endpoints,116721
 sdd_engine_stepping,wire_length_um,855413
 sdd_top,bench_codewords_per_kcycle,1312.5
 sdd_top,bench_latency_cycles,88
@@ -74,16 +74,16 @@ sdd_top_stepping,timed_endpoints,57502
 sdd_top_stepping,wire_length_um,1.40613e+06
 sdd_top_stepping_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_stepping_eco,bench_latency_cycles,88
-sdd_top_stepping_eco,cell_area_um2,9632.99
+sdd_top_stepping_eco,cell_area_um2,9596.51
 sdd_top_stepping_eco,core_area_um2,260416
 sdd_top_stepping_eco,die_area_um2,260416
-sdd_top_stepping_eco,excepted_endpoints,676
-sdd_top_stepping_eco,exceptions,21
-sdd_top_stepping_eco,hold_slack_ns,0.009439
+sdd_top_stepping_eco,excepted_endpoints,27130
+sdd_top_stepping_eco,exceptions,20
+sdd_top_stepping_eco,hold_slack_ns,0.009673
 sdd_top_stepping_eco,max_delays_ns,16.74
 sdd_top_stepping_eco,period_ns,0.74
-sdd_top_stepping_eco,power_mw,934.196
-sdd_top_stepping_eco,setup_slack_ns,0.010198
-sdd_top_stepping_eco,synth_cells,39862
-sdd_top_stepping_eco,timed_endpoints,57502
-sdd_top_stepping_eco,wire_length_um,1.43504e+06
+sdd_top_stepping_eco,power_mw,933.799
+sdd_top_stepping_eco,setup_slack_ns,0.016786
+sdd_top_stepping_eco,synth_cells,40075
+sdd_top_stepping_eco,timed_endpoints,69919
+sdd_top_stepping_eco,wire_length_um,1.42973e+06

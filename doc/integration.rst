@@ -358,7 +358,7 @@ buffers added by the repairs    834                        1,127, two of them fo
                                                            scan-enable hold in shift
 gates removed (released cones)  720                        667
 released cells moved or resized none                       none
-nets routed again               not counted                4,769
+nets routed again               4,304                      4,769
 ports, pins, outline, clock     unchanged                  unchanged
 tree, scan chains
 =============================== ========================== ==========================
@@ -383,7 +383,9 @@ electrical, whose ``port_buffers`` item finds the port wired to that flop
 with no buffer (``signoff-engine-7``, ``signoff-engine-stepping-5``).
 Functional timing still meets (setup +20.7 and +11.1 ps, hold +8.4 and
 +8.2 ps).
-The ECO'd tops are listed under Release 1.1 above.
+Each ECO'd top therefore fails sign-off's levels check
+(``signoff-top-eco-3``, ``signoff-top-stepping-eco-2``), and the ir row
+stays open on its ``tool:`` reason.
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

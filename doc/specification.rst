@@ -965,7 +965,7 @@ nets: on the placement's estimate, aiming 40 ps above zero, 180 and 537
 buffers in the base and 177 and 879 in the stepping, and on extracted
 wires 29 and 22 more; why the stepping's first repair needs more was not
 taken further. The stepping's shift step adds 2. Runs ``eco-base-7`` and
-``eco-step-7`` added 1,460 and 1,766 cells and routed not counted and
+``eco-step-7`` added 1,460 and 1,766 cells and routed 4,304 and
 4,769 nets again. ``cells_added`` is held at 1,800 (base) and 2,350
 (stepping), and ``nets_rerouted`` at 4,500 and 6,100. These two goals were
 set from the first runs of the counters' change, about a tenth over them,

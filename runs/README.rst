@@ -114,7 +114,7 @@ scan-enable-eco            d8acec1        shift STA    --       --       +14.2  
 signoff-engine-stepping-5  d8acec1        sign-off     +11.1    0        -48.0 shift  --       0          29,060 (65.6%)  85,594 synth   release_1_1_reload
 signoff-engine-7           d8acec1        sign-off     +20.7    0        -45.2 shift  --       0          29,359 (61.8%)  85,594 synth   release_1_1_reload
 signoff-top-stepping-eco-2 60dfd85        sign-off     +16.8    0        +9.7         --       0          199,373 (77%)   40,075 synth   release_1_1_reload
-signoff-top-eco-3          60dfd85        sign-off     running  --       --           --       running    212,200 (77%)   40,075 synth   release_1_1_reload
+signoff-top-eco-3          60dfd85        sign-off     +10.6    0        +10.2        --       0          212,200 (77%)   40,075 synth   release_1_1_reload
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,

@@ -105,8 +105,8 @@ flow hold, FF (ps)              +10.2                   +10.2                   
 flat timing, setup / hold (ps)  +12.7 / +8.3            +10.5 / +8.3            +10.1 / +8.2            +17.4 / +8.2
 cells added                     1,622                   1,460                   2,111                   1,766
 gates removed                   717                     720                     664                     667
-sign-off setup / hold (ps)      +12.8 / +10.2           not finished                    +10.2 / +9.4            +16.8 / +9.7
-sign-off verdict                OPEN, ir                not finished                    OPEN, ir                FAIL, levels; ir open
+sign-off setup / hold (ps)      +12.8 / +10.2           +10.6 / +10.2                   +10.2 / +9.4            +16.8 / +9.7
+sign-off verdict                OPEN, ir                FAIL, levels                    OPEN, ir                FAIL, levels; ir open
 =============================== ======================= ======================= ======================= =======================
 
 The "before" columns are the counters' ECO alone (``release_1_1_eco``),
@@ -121,7 +121,14 @@ of the engines still meets: setup +20.7 and +11.1 ps, hold +8.4 and
 but ir, which stays open on its ``tool:`` row (5.67% and 5.92% at the
 partitions' single nodes). Its frozen check passed 7 of 7 (1,766 cells
 added, 667 removed, 4,769 nets routed again, none moved or resized), its
-goals 8 of 8, mutants 27 of 30 and 18 of 20, and drc passed.
+goals 8 of 8, mutants 27 of 30 and 18 of 20, and drc passed. The base's
+ECO'd top passed 29 checks and failed levels only: frozen 7 of 7 (1,460
+added, 720 removed, 4,304 nets routed again), goals 8 of 8, setup
++10.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, drc passed, and ir
+passed without the partitions' power (see below). Its levels check found no
+run of the engine that had judged its GDS, since the top's run started
+before the engine's had ended; with the engine's run ended it would read
+that run's FAIL, as the stepping's did.
 
 Left unchecked
 --------------

@@ -69,7 +69,12 @@ the working build of this commit:
   (`signoff-top-stepping-eco-2`, **SIGNOFF FAIL**, 28 passed, failed levels
   and ir open on its `tool:` row): frozen 7 of 7, goals 8 of 8, setup
   +16.8 ps, hold +9.7 ps, mutants 27 of 30 and 18 of 20, drc passed.
-  The base's ECO'd top (`signoff-top-eco-3`) was still in its drc check when this was written; every check that had ended passed, slack included.
+  The base's ECO'd top (`signoff-top-eco-3`) is **SIGNOFF FAIL** the same
+  way, 29 passed and levels failed: frozen 7 of 7, goals 8 of 8, setup
+  +10.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, drc passed. Its ir
+  check passed only because it ran before the base engine's run had written
+  the partitions' power, so no partition node carried any current. That pass
+  does not stand, and the ir `tool:` row stays.
 
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
@@ -138,7 +143,7 @@ the frozen RTL.
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
 | Engine sign-off, release 1.1 working build (shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; slack (`scan_en` hold in shift -45.2 ps at SS) and electrical (`scan_en` unbuffered at that flop) | **SIGNOFF FAIL**: 27 passed; slack (-48.0 ps at SS) and electrical, the same way | `signoff-engine-7`, `signoff-engine-stepping-5` | d8acec1, working build |
-| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | not finished on this build (`signoff-top-eco-3` in drc) | **SIGNOFF FAIL**: 28 passed; levels failed (the engine fails), ir open (`tool:` row); setup +16.8 ps, hold +9.7 ps | `signoff-top-eco-3`, `signoff-top-stepping-eco-2` | 60dfd85, working build |
+| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 29 passed; levels failed (the engine fails); setup +10.6 ps, hold +10.2 ps; ir passed without the partitions' power, which does not stand | **SIGNOFF FAIL**: 28 passed; levels failed (the engine fails), ir open (`tool:` row); setup +16.8 ps, hold +9.7 ps | `signoff-top-eco-3`, `signoff-top-stepping-eco-2` | 60dfd85, working build |
 | `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.7 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +14.2 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco`, `scan-enable-1.0`, `eco-flat-base-7`, `eco-flat-step-7` | d8acec1, working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |

@@ -15,9 +15,11 @@ SYNTHESIZE = env SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 ROUTED_REPAIR = tools/hooks/routed_repair.tcl
 LAYOUT = env ESTIMATE_HOOK=tools/hooks/estimates.tcl ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR) REPAIR_DESIGN_ARGS=-case_ports laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
-# Repair of a functional ECO's gates on the placement's wires (a hook of its own, outside
-# tools/hooks, whose content every stage's signature holds)
-ECO_LAYOUT_HOOKS = ECO_REPAIR_HOOK=tools/eco_repair.tcl
+# Repair of a functional ECO's gates on the placement's wires, and the repairs' settings, which
+# the repair on extracted wires takes too (hooks of their own, outside tools/hooks, whose content
+# every stage's signature holds)
+ECO_LAYOUT_HOOKS = ECO_REPAIR_HOOK=tools/eco_repair.tcl ECO_REPAIR_CONFIG_HOOK=tools/eco_repair_config.tcl
+ECO_REPAIR_FILES = tools/eco_repair.tcl tools/eco_repair_config.tcl
 
 # Equivalence of a level: every clock of the level, scan held off
 EQCHECK_WALL ?= 3600

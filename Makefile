@@ -150,7 +150,7 @@ slack-top: final-top
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
            final-top slack-top check-top equivalence-top scan-shift-top flat-timing early-engine early-top \
            check-stepping pins-compare partition-feed-top \
-           eco-slack-top eco-verify-top eco-equivalence-top eco-limits eco-limits-demos eco-reload-demo eco-xcheck \
+           eco-slack-top eco-verify-top eco-equivalence-top eco-limits eco-limits-demos eco-reload-demo eco-status-demo eco-xcheck \
            bench-simulator xcheck bench-engine bench-top bench-eco
 ci:
 	@passed=0; \
@@ -216,7 +216,7 @@ signoff:
 	failed=""; \
 	[ $$base_status -eq 0 ] || failed="$$failed base"; \
 	[ $$stepping_status -eq 0 ] || failed="$$failed stepping"; \
-	for step in eco-xcheck eco-limits eco-limits-demos eco-reload-demo eco-pins-compare; do \
+	for step in eco-xcheck eco-limits eco-limits-demos eco-reload-demo eco-status-demo eco-pins-compare; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

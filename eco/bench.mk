@@ -107,19 +107,28 @@ eco-limits-demo-mutant: eco-source
 	patch -s -p1 -d $(LIMITS_MUTANT_SRC) < $(LIMITS_MUTANT_PATCH)
 	$(call limits_demo,demo-mutant,$(call limits_rtl,$(LIMITS_MUTANT_SRC)/rtl),,$$name read [0-9a-f]+. expected ffffffff)
 
-# The main testbench's case of a single write at the end of a main reset, on the patched RTL
-# without the configuration copy's mend: it must fail, and only in the step whose register
+# A demonstration's sources in folder $(1): the released RTL with the patches that come before
+# $(2), and the patched testbench, listed in $(1)/files.f
+define demo_source
+	@rm -rf $(1) && mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	@for patch in $(ECO_PATCHES); do \
+	  [ "$$patch" = "$(2)" ] && break; \
+	  patch -s -p1 -d $(1)/src < $$patch || exit 1; \
+	done
+	cp $(ECO_SRC)/tb/sdd_tb.sv $(1)/src/tb/
+	@printf '%s\n' $(patsubst %sdd_limit_tb.sv,%sdd_tb.sv,$(call limits_rtl,$(1)/src/rtl)) \
+	  | sed 's|$(ECO_SRC)/tb/sdd_tb.sv|$(1)/src/tb/sdd_tb.sv|' > $(1)/files.f
+endef
+
+# The main testbench's case of a single write at the end of a main reset, on the RTL of the
+# patches before the configuration copy's mend: it must fail, and only in the step whose register
 # change comes after the reset's last edge (E0+2). The patched RTL passes it in the bench runs.
 RELOAD_DEMO := $(ECO)/reload_demo
 RELOAD_DEMO_RUN := +test=reset_end_write +seed=16 +period_ns=0.740
-.PHONY: eco-reload-demo
+.PHONY: eco-reload-demo eco-status-demo
 eco-reload-demo: eco-source
-	@rm -rf $(RELOAD_DEMO) && mkdir -p $(RELOAD_DEMO)/src
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(RELOAD_DEMO)/src/
-	patch -s -R -p1 -d $(RELOAD_DEMO)/src < eco/config_reload.patch
-	cp $(ECO_SRC)/tb/sdd_tb.sv $(RELOAD_DEMO)/src/tb/
-	@printf '%s\n' $(patsubst %sdd_limit_tb.sv,%sdd_tb.sv,$(call limits_rtl,$(RELOAD_DEMO)/src/rtl)) \
-	  | sed 's|$(ECO_SRC)/tb/sdd_tb.sv|$(RELOAD_DEMO)/src/tb/sdd_tb.sv|' > $(RELOAD_DEMO)/files.f
+	$(call demo_source,$(RELOAD_DEMO),eco/config_reload.patch)
 	@status=0; \
 	$(SIMULATE) -f $(RELOAD_DEMO)/files.f --top sdd_tb $(RELOAD_DEMO_RUN) > $(RELOAD_DEMO)/run.log 2>&1 || status=$$?; \
 	grep -E "^ERROR|^BENCH|^NOTE reset end" $(RELOAD_DEMO)/run.log | head -12 || true; \
@@ -129,5 +138,30 @@ eco-reload-demo: eco-source
 	  echo "eco-reload-demo: the unmended RTL failed as expected, only with the change after edge E0+2"; \
 	else \
 	  echo "eco-reload-demo: not the expected failure (simulator exit $$status, $$other lines of other steps), see $(RELOAD_DEMO)/run.log"; \
+	  exit 1; \
+	fi
+
+# The main testbench's case of a STATUS read held through a register reset in traffic and
+# captured at R0+2, on the RTL of the patches before STATUS's mend: every read so captured must
+# return 1 where 0 is expected, and nothing else may fail. The patched RTL passes the case in the
+# bench runs (+test=reg_reset).
+STATUS_DEMO := $(ECO)/status_demo
+STATUS_DEMO_RUN := +test=reg_reset_status +seed=17 +period_ns=0.740
+STATUS_DEMO_READS := 6
+# The patch whose mend the demonstration leaves out; any other name gives the patched RTL, on
+# which the demonstration must fail
+STATUS_DEMO_WITHOUT ?= eco/status_sync.patch
+eco-status-demo: eco-source
+	$(call demo_source,$(STATUS_DEMO),$(STATUS_DEMO_WITHOUT))
+	@status=0; \
+	$(SIMULATE) -f $(STATUS_DEMO)/files.f --top sdd_tb $(STATUS_DEMO_RUN) > $(STATUS_DEMO)/run.log 2>&1 || status=$$?; \
+	grep -E "^ERROR|^BENCH" $(STATUS_DEMO)/run.log | head -12 || true; \
+	captured=$$(grep -cE "^ERROR .*: register reset [0-9]+ in traffic: STATUS read 00000001 when captured at R0\+2, expected 00000000$$" \
+	  $(STATUS_DEMO)/run.log || true); \
+	errors=$$(grep -c "^ERROR" $(STATUS_DEMO)/run.log || true); \
+	if grep -q "^BENCH FAIL" $(STATUS_DEMO)/run.log && [ "$$captured" -eq $(STATUS_DEMO_READS) ] && [ "$$errors" -eq "$$captured" ]; then \
+	  echo "eco-status-demo: the unmended RTL failed as expected, STATUS 1 at R0+2 in all $$captured reads and nothing else"; \
+	else \
+	  echo "eco-status-demo: not the expected failure (simulator exit $$status, $$captured of $(STATUS_DEMO_READS) reads at R0+2, $$errors errors), see $(STATUS_DEMO)/run.log"; \
 	  exit 1; \
 	fi

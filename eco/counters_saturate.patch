@@ -86,12 +86,14 @@ diff --git b/rtl/top/sdd_saturating_add.sv b/rtl/top/sdd_saturating_add.sv
 new file mode 100644
 --- /dev/null
 +++ b/rtl/top/sdd_saturating_add.sv
-@@ -0,0 +1,25 @@
+@@ -0,0 +1,29 @@
 +// A 32-bit count plus a step of STEP_BITS bits that holds at 0xFFFF_FFFF instead of wrapping.
-+// While every bit above the step's width is set, the sum either stays in those bits or passes
-+// the limit, so they stay set and the low bits saturate on their own carry. Elsewhere no step
-+// can pass the limit. The step, which arrives late, therefore meets one gate more than in the
-+// plain sum, and the wide select is driven from the count alone.
++// The step, which arrives late, is added to the low STEP_BITS bits alone, and their carry selects
++// the high bits: the count's own, or the count's plus one, which come from the count alone. While
++// every high bit is set, the sum either stays in those bits or passes the limit, so they stay set
++// and the low bits saturate on their own carry. Elsewhere no step can pass the limit. The step
++// therefore meets the low bits' adder, the select and one gate more, whatever the synthesis makes
++// of the high bits' increment, and the wide terms are driven from the count alone.
 +module sdd_saturating_add #(
 +  parameter int STEP_BITS = 2
 +) (
@@ -100,16 +102,18 @@ new file mode 100644
 +  output logic [31:0]          next
 +);
 +
-+  logic [31:0]        sum;
-+  logic               near;
-+  logic [STEP_BITS:0] low_sum;
++  logic                    near;
++  logic [STEP_BITS:0]      low_sum;
++  logic [31:STEP_BITS]     high_plus_one;
++  logic [31:STEP_BITS]     high_sum;
 +
-+  assign sum = count + 32'(step);
-+  assign near = &count[31:STEP_BITS];
 +  assign low_sum = {1'b0, count[STEP_BITS-1:0]} + {1'b0, step};
++  assign high_plus_one = count[31:STEP_BITS] + 1'b1;
++  assign high_sum = low_sum[STEP_BITS] ? high_plus_one : count[31:STEP_BITS];
++  assign near = &count[31:STEP_BITS];
 +
-+  assign next[31:STEP_BITS] = sum[31:STEP_BITS] | {(32 - STEP_BITS){near}};
-+  assign next[STEP_BITS-1:0] = (near && low_sum[STEP_BITS]) ? '1 : sum[STEP_BITS-1:0];
++  assign next[31:STEP_BITS] = high_sum | {(32 - STEP_BITS){near}};
++  assign next[STEP_BITS-1:0] = (near && low_sum[STEP_BITS]) ? '1 : low_sum[STEP_BITS-1:0];
 +
 +endmodule
 diff --git b/tb/sdd_limit_tb.sv b/tb/sdd_limit_tb.sv

@@ -1,13 +1,14 @@
-# Release 1.1: the counters saturate and the configuration copy reloads after a write at the end
-# of a main reset, as a functional change on the released layouts. The released RTL and
+# Release 1.1: the counters saturate, the configuration copy reloads after a write at the end
+# of a main reset, and STATUS's synchronizer follows the main reset through a register reset, as a
+# functional change on the released layouts. The released RTL and
 # testbench stay as they are. The changes are patches, applied here to a copy, and the copy is
 # synthesized for the patched netlist and its equivalence.
 
 ECO := $(BASE_BUILD)/eco
 ECO_SRC := $(ECO)/src
-# The counters' change, the testbench's answers to the release's surviving mutants, and the
-# configuration copy's reload, in this order
-ECO_PATCHES := eco/counters_saturate.patch eco/mutant_tests.patch eco/config_reload.patch
+# The counters' change, the testbench's answers to the release's surviving mutants, the
+# configuration copy's reload and STATUS's synchronizer, in this order
+ECO_PATCHES := eco/counters_saturate.patch eco/mutant_tests.patch eco/config_reload.patch eco/status_sync.patch
 ECO_DESIGN := designs/$(TOP)_eco.json
 ECO_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_TOP_SYNTH_RTL := $(filter-out $(ECO_SRC)/rtl/engine/%,$(ECO_TOP_RTL))
@@ -40,12 +41,13 @@ endif
 include eco/bench.mk
 
 # The change laid into each revision's routed top. The registers whose next state the patches
-# change are the five counters, the two ID bits of the read data register, and the
-# configuration copy's toggle synchronizer and last toggle seen, which leave the main reset.
+# change are the five counters, the two ID bits of the read data register, the configuration
+# copy's toggle synchronizer and last toggle seen, which leave the main reset, and STATUS's
+# synchronizer, which leaves the register reset.
 TE := $(T)/eco
 ECO_REGISTERS := 'u_counters.cw_count_q[*' 'u_counters.corr_bits_q[*' 'u_counters.parity_fail_q[*' \
                  'u_counters.drop_count_q[*' 'u_counters.staged_count_q[*' 'u_regs.rp_rdata[0]' 'u_regs.rp_rdata[1]' \
-                 'u_config.u_toggle_sync.stage*' 'u_config.toggle_seen_q*'
+                 'u_config.u_toggle_sync.stage*' 'u_config.toggle_seen_q*' 'u_regs.u_status_sync.stage*'
 
 eco_layout = $(call layout_env,$(TOP)) $(ECO_LAYOUT_HOOKS) BUILD_DIR=$(TE) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
              NETLIST=$(ES_ECO)/synth.v FLOW_SDC=$(TOP_FLOW_SDC) STAGE_IN=$(2) STAGE_OUT=$(TE)/$(3) $(4) \
@@ -73,13 +75,13 @@ eco-config: eco-edits-top
 	python3 scripts/eco_cones.py --report $(TE)/cones.json --from-report --config $(ECO_SIGNOFF) --write-config
 
 eco-route-top: eco-cones-top
-	$(call stage,$(TE)/1_eco.stamp,$(TE)/cones.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco.tcl tools/eco_repair.tcl,$(TE)/1_eco.odb,\
+	$(call stage,$(TE)/1_eco.stamp,$(TE)/cones.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco.tcl $(ECO_REPAIR_FILES),$(TE)/1_eco.odb,\
 	  $(call eco_layout,top/functional_eco.tcl,$(T)/6_final.odb,1_eco.odb,$(TOP_ROUTED) ECO_EDITS=$(TE)/edits.tcl ECO_PREFIX=eco_ ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10))
 	@grep -h "^functional eco\|DRT-0199" $(TE)/logs/1_eco.log | tail -5 || true
 
 # Repair on extracted wires, with the released cells untouched
 eco-repair-top: eco-route-top
-	$(call stage,$(TE)/2_repair.stamp,$(TE)/1_eco.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco_repair.tcl $(ROUTED_REPAIR),$(TE)/2_repair.odb,\
+	$(call stage,$(TE)/2_repair.stamp,$(TE)/1_eco.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco_repair.tcl $(ROUTED_REPAIR) $(ECO_REPAIR_FILES),$(TE)/2_repair.odb,\
 	  $(call eco_layout,top/functional_eco_repair.tcl,$(TE)/1_eco.odb,2_repair.odb,$(TOP_ROUTED) ECO_PREFIX=eco_ ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=-0.1))
 	@grep -h "^functional eco repair" $(TE)/logs/2_repair.log || true
 

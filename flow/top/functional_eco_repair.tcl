@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
 time_as_signoff eco_repair
 puts "functional eco repair: before, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 set rules $::env(KIT)/rcx_patterns.rules
+if {[info exists ::env(ECO_REPAIR_CONFIG_HOOK)]} {
+  source $::env(ECO_REPAIR_CONFIG_HOOK)
+}
 source $::env(ROUTED_REPAIR_HOOK)
 
 foreach inst $untouched {

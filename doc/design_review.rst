@@ -13,7 +13,8 @@ interface and the ECO's sign-off table) by a reviewer who had only those and
 the requirements; it was made after the first complete ECO runs, so R29,
 R32 and R33 record a plan that was already being followed. R35 is a fault
 of the released RTL found by a reset sweep outside the project's own
-testbench, with a single write. The last column names the testbench
+testbench, with a single write, and R36 one found outside it by a STATUS
+read in the first cycle after a register reset. The last column names the testbench
 run, assertion or flow run that covers the finding; runs are the ``+test=``
 names of the top-level testbench.
 
@@ -326,3 +327,21 @@ names of the top-level testbench.
        (``+test=reset_end_write`` alone), and ``eco-reload-demo``, where the
        case fails on the RTL without the change, only in the step whose
        change follows the reset's last edge.
+   * - R36
+     - STATUS's synchronizer was cleared by the register reset, so a STATUS
+       read captured at R0+2, the first edge that can start a transfer
+       after a register reset alone, returned 1 (main domain in reset)
+       while the main domain ran.
+     - moderate
+     - Both flops stay out of the register reset and follow the main
+       domain's reset through it (release 1.1). The request and acknowledge
+       synchronizers keep their resets, since their constant equals the
+       crossing signal in the first cycles after a reset (the
+       specification's section on resets and crossings).
+     - ``+test=reg_reset`` on the patched RTL (STATUS reads held through
+       twelve minimum register resets, in traffic and without, each
+       captured at R0+2 and followed by a second read) and
+       ``+test=main_reset`` (one inside a long main reset, which must read
+       1), and ``eco-status-demo``, where the six reads in traffic
+       (``+test=reg_reset_status``) return 1 on the RTL without the change
+       and nothing else fails.

@@ -314,15 +314,16 @@ Releases
 --------
 
 The releases differ only in the ID's low byte, in what a counter does at
-its limit, and in a configuration write at the end of a main reset. Both
-layouts of a release, the base and the stepping, read the same ID.
+its limit, in a configuration write at the end of a main reset, and in a
+STATUS read in the first cycle after a register reset. Both layouts of a
+release, the base and the stepping, read the same ID.
 
-======= ============= ================================ ==========================================
-release ID bits [7:0] counter at 0xFFFF_FFFF           write whose register change falls between
-                                                       ``clk`` edges E0+2 and E0+3
-======= ============= ================================ ==========================================
-1.0     1             wraps modulo 2^32                lost by the engines when it is an
-                                                       odd-numbered configuration write since
+======= ============= ================================ ========================================== ==================================
+release ID bits [7:0] counter at 0xFFFF_FFFF           write whose register change falls between  STATUS read captured at edge R0+2
+                                                       ``clk`` edges E0+2 and E0+3                after a register reset
+======= ============= ================================ ========================================== ==================================
+1.0     1             wraps modulo 2^32                lost by the engines when it is an          returns 1, also while the main
+                                                       odd-numbered configuration write since     domain is out of reset
                                                        the register reset (first, third, ...)
-1.1     2             saturates, as in "Register port" as in "Where requests meet"
-======= ============= ================================ ==========================================
+1.1     2             saturates, as in "Register port" as in "Where requests meet"                as in "Register port"
+======= ============= ================================ ========================================== ==================================

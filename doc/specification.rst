@@ -678,7 +678,22 @@ has fallen. The snapshot register has no reset, so a main reset cannot
 change it while the register block samples it. The main domain's reset
 state reaches the register block through its own synchronizer (``STATUS``
 bit 0), and a counter read is not acknowledged while it shows the main
-domain in reset.
+domain in reset. That synchronizer has no reset, so it follows the main
+domain's reset through a register reset, and a read in the first cycle
+after a register reset shows the main domain's reset as sampled at the edge
+before, as every other read does. Cleared by the register reset, it would
+show the main domain in reset to a read captured at the first edge that can
+start a transfer. The request and acknowledge synchronizers keep their
+resets, since the constant they give after a reset is what the crossing
+signal is then. After a register reset the acknowledge synchronizer is read
+first by a counter read captured at the first edge that can start a
+transfer, one edge later. The register reset dropped the request three
+``reg_clk`` cycles (16 ``clk`` cycles) before the acknowledge is sampled
+for that read, so the acknowledge has fallen by then, or the main
+domain's reset has cleared it. After a main reset the request
+synchronizer's 0 delays the first snapshot by at most two ``clk`` edges,
+and that snapshot is still one taken after the reset ended, as the
+interface allows.
 
 Minimum reset lengths follow from this. ``rst_n`` must be low for 16
 ``clk`` cycles: three for the synchronizer, one to clear every flop, and
@@ -797,17 +812,18 @@ Release 1.1
 -----------
 
 Release 1.1 makes the five counters saturate (see Data flow), sets the
-ID register's revision field to 2 (the interface specification), and keeps
-the configuration copy's toggle synchronizer out of the main reset (see
-Resets and crossings). The
+ID register's revision field to 2 (the interface specification), keeps
+the configuration copy's toggle synchronizer out of the main reset, and
+keeps STATUS's synchronizer out of the register reset (see Resets and
+crossings). The
 engines, the pins, the outline, the clock tree and every other cell of the
 released layouts stay as they are. The change is made as a functional ECO
 on the routed top of each revision, because both revisions were released
 from the frozen RTL. The released RTL, testbench and scripts are not
 edited, so make still rebuilds the release 1.0 databases exactly. The RTL
-and testbench changes are ``eco/counters_saturate.patch`` and
-``eco/config_reload.patch``, which make applies to a copy of ``rtl/`` and
-``tb/``. The copy is synthesized with the
+and testbench changes are ``eco/counters_saturate.patch``,
+``eco/config_reload.patch`` and ``eco/status_sync.patch``, which make
+applies to a copy of ``rtl/`` and ``tb/``. The copy is synthesized with the
 released script, and its netlist is the ECO's reference for the gates and
 for equivalence.
 
@@ -817,22 +833,27 @@ Logic
 Each counter's next value comes from ``sdd_saturating_add``, which adds a
 step of ``STEP_BITS`` bits to the 32-bit count (2 for ``CW_COUNT``, whose
 step is 2, and for ``PARITY_FAIL`` and ``DROP_COUNT``, 4 for ``CORR_BITS``,
-1 for ``STAGED_COUNT``). While every bit above the step's width is set (the
-count is within one step of the limit), the sum either stays in those bits
-or passes the limit, so they stay set, and the low bits take all ones on
-their own carry. Elsewhere no step can pass the limit, and the plain sum
-stands. The widths cover every step that the counters' inputs can carry,
+1 for ``STAGED_COUNT``). The step is added to the low ``STEP_BITS`` bits
+alone, and their carry selects the high bits: the count's own, or the
+count's plus one. While every high bit is set (the count is within one step
+of the limit), the sum either stays in those bits or passes the limit, so
+they stay set, and the low bits take all ones on their own carry. Elsewhere
+no step can pass the limit, and the plain sum stands. The widths cover every step that the counters' inputs can carry,
 which is more than the decoder gives (``CORR_BITS`` takes two 3-bit counts,
 up to 14, where the decoder corrects at most 6 bits a codeword). For
 example, ``CORR_BITS`` at 0xFFFF_FFF5 with a step of 12 has bits 31 to 4
 set, its low nibble 5 + 12 carries, and the counter reads 0xFFFF_FFFF. The step is the late input (``DROP_COUNT``'s comes from the
 input column and ``CORR_BITS``' from the collector, each about 320 um from
-the middle of the spine), and it meets one OR gate (AO21 for the low bits)
-more than in the plain sum. The wide term, the AND of the high bits, comes from the counter
-itself early in the cycle. A first version took the carry out of a 33-bit sum
-and selected all ones with it: that put the late step through the carry and a
-buffered fan-out of 32, and the stepping's ECO missed setup by 22.7 ps at
-``drop_count_q[18]``. In gates the new logic is about two gates a bit. The ID
+the middle of the spine), so it meets the low bits' adder, the select and
+one OR gate (AO21 for the low bits), however synthesis maps the high bits'
+increment. The wide terms, the AND of the high bits and their increment,
+come from the counter itself early in the cycle. A first version took the
+carry out of a 33-bit sum and selected all ones with it: that put the late
+step through the carry and a buffered fan-out of 32, and the stepping's ECO
+missed setup by 22.7 ps at ``drop_count_q[18]``. Written as a plain
+32-bit sum, the step's place in the carry chain was left to synthesis, and
+one synthesis put it at the chain's head (``runs/release_1_1_status.rst``).
+The ID
 word's revision byte changes from 0x01 to 0x02, which changes the next-state
 logic of read-data bits 0 and 1 only.
 
@@ -848,13 +869,15 @@ lose their synchronous reset. In gates, each loses the AND with the reset
 in front of its data pin and reads the flop or register before it directly
 (through an inverter where the released netlist has only the inverted
 output). These three flops are in the released netlist too, so their chain
-places are unchanged.
+places are unchanged. STATUS's two synchronizer flops lose the register
+reset in the same way.
 
-The 165 registers whose next state the patches change are named in the
+The 167 registers whose next state the patches change are named in the
 flow (``u_counters`` ``cw_count_q``, ``corr_bits_q``, ``parity_fail_q``,
 ``drop_count_q``, ``staged_count_q``, ``u_regs`` ``rp_rdata[0]`` and
-``rp_rdata[1]``, and ``u_config`` ``u_toggle_sync.stage1_q``,
-``u_toggle_sync.stage2_q`` and ``toggle_seen_q``). No tool computes the patch. The script
+``rp_rdata[1]``, ``u_config`` ``u_toggle_sync.stage1_q``,
+``u_toggle_sync.stage2_q`` and ``toggle_seen_q``, and ``u_regs``
+``u_status_sync.stage1_q`` and ``u_status_sync.stage2_q``). No tool computes the patch. The script
 ``scripts/eco_cones.py`` finds the cones as follows:
 
 1. It takes each named register's data cone in the patched netlist, from
@@ -918,11 +941,10 @@ worst +13.2 and +20.9 ps elsewhere. The OR gate on the step's path adds
 about 10 to 15 ps at SS, and the new gates' places and wires some more, so
 the counters must still meet 0.740 ns. After routing, a repair on extracted
 wires may size the new gates and buffer their nets, with every released
-cell locked and untouchable. The ECO'd tops read +10.5 ps (base, worst path
-in the distributor, 2.7 ps below release 1.0's, from the new wires beside
-it; counters +32.0 ps) and +17.4 ps (stepping, in the distributor; counters
-+21.5 ps at ``corr_bits_q[4]``) on the flow's extraction (runs ``eco-base-7``
-and ``eco-step-7``). The 165 changed data paths are new paths for hold too,
+cell locked and untouchable. The ECO'd tops read +21.2 ps (base, at
+``parity_fail_q[31]``; the distributor +23.3 ps) and +17.4 ps (stepping, at
+``staged_count_q[31]``; the distributor +18.5 ps) on the flow's extraction
+(runs ``eco-base-10`` and ``eco-step-10``). The 167 changed data paths are new paths for hold too,
 and read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
 snapshot, so hold and the crossings are judged again by the ECO's sign-off
 rather than assumed.
@@ -932,8 +954,9 @@ budget. In the stepping one scan-enable pin,
 ``u_distributor.g_stage[3].word_q[5]``, missed hold by 13.0 ps. A last ECO
 step finds the scan-enable pins with less than 5 ps of hold slack in shift
 and puts a ``BUFx2`` in front of each, one round at a time, with every
-placed cell held. The stepping took two rounds (-13.0 to +2.3 ps, then
-+14.0 ps at FF on the final extraction), and the base needed none. A
+placed cell held. The stepping took two rounds (-13.2 to +2.1 ps, then
++12.6 ps at FF in the shift timing of the final layout, run
+``scan-enable-eco-2``), and the base needed none. A
 general hold repair in that step put 167 buffers in for the one pin. The
 engines' own scan-enable pins are inside the partition, which this release
 does not touch (see the integration notes' standing misses).
@@ -956,17 +979,23 @@ The goals follow from the plan, per revision. No released cell moves or
 changes size, since all of them are locked and untouchable
 (``cells_moved`` and ``cells_resized`` at most 0). The gates removed are
 exactly the ones that the except list names, the released cones' gates that
-nothing else reads: 720 in the base and 667 in the stepping
-(``cells_removed`` at most 800). The script copies 671 gates in each
-revision, more than the two gates a bit of the logic itself, because the
-released counters' adders are never reused (step 2 of the list above) and
-are copied whole with the new logic. The repairs then buffer the new gates'
-nets: on the placement's estimate, aiming 40 ps above zero, 180 and 537
-buffers in the base and 177 and 879 in the stepping, and on extracted
-wires 29 and 22 more; why the stepping's first repair needs more was not
-taken further. The stepping's shift step adds 2. Runs ``eco-base-7`` and
-``eco-step-7`` added 1,460 and 1,766 cells and routed 4,304 and
-4,769 nets again. ``cells_added`` is held at 1,800 (base) and 2,350
-(stepping), and ``nets_rerouted`` at 4,500 and 6,100. These two goals were
-set from the first runs of the counters' change, about a tenth over them,
-rather than derived beforehand.
+nothing else reads: 723 in the base and 669 in the stepping
+(``cells_removed`` at most 800). The script copies 633 gates in each
+revision, more than the logic itself needs, because the released counters'
+adders are never reused (step 2 of the list above) and are copied whole
+with the new logic. The repairs then buffer the new gates' nets and rebuild
+a few of them, at an area price raised for the ECO (20% of area for 1% of
+the period, against the repair's default of 1.2%; see ``tools/README.rst``):
+on the placement's estimate, aiming 40 ps above zero, 186 and 753 buffers
+net in the base and 177 and 1,335 in the stepping, and on extracted wires
+201 and 29 more. The stepping's shift step adds 2. At the default price
+the stepping's ECO ended 1.8 ps short after its routed repair, and the
+base's added 1,926 cells (runs ``eco-step-11`` and ``eco-base-11``). Runs ``eco-base-10`` and ``eco-step-10`` added 1,804 and
+2,182 cells (589 and 605 of the copied gates, the rest buffers and rebuilt
+gates) and routed 4,441 and 6,107 nets again. ``cells_added`` is held
+at 1,800 (base) and 2,350 (stepping), and ``nets_rerouted`` at 4,500 and
+6,100. These two goals were set from the first runs of the counters'
+change, about a tenth over them, rather than derived beforehand. The base's
+ECO now misses its ``cells_added`` goal by 4 cells and the stepping's its
+``nets_rerouted`` goal by 7 nets (sign-off runs ``signoff-top-eco-4`` and
+``signoff-top-stepping-eco-3``); both stand as misses.

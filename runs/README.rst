@@ -115,6 +115,19 @@ signoff-engine-stepping-5  d8acec1        sign-off     +11.1    0        -48.0 s
 signoff-engine-7           d8acec1        sign-off     +20.7    0        -45.2 shift  --       0          29,359 (61.8%)  85,594 synth   release_1_1_reload
 signoff-top-stepping-eco-2 60dfd85        sign-off     +16.8    0        +9.7         --       0          199,373 (77%)   40,075 synth   release_1_1_reload
 signoff-top-eco-3          60dfd85        sign-off     +10.6    0        +10.2        --       0          212,200 (77%)   40,075 synth   release_1_1_reload
+eco-base-8                 08e218a, tree  ECO          +7.4     0        +10.2        --       0          212,175 (77%)   --             release_1_1_status
+eco-step-8                 08e218a, tree  ECO          -31.8    -99.9    +9.7         --       0          199,298 (77%)   --             release_1_1_status
+eco-base-9                 08e218a, tree  routed ECO   +13.5    --       +10.2        --       --         --              --             release_1_1_status
+eco-step-9                 08e218a, tree  routed ECO   -32.5    --       +9.7         --       --         --              --             release_1_1_status
+eco-base-10                6db9500        ECO          +21.2    0        +10.2        --       0          212,244 (77%)   1,804 added    release_1_1_status
+eco-step-10                6db9500        ECO          +17.4    0        +9.7         --       0          199,438 (77%)   2,182 added    release_1_1_status
+eco-base-11                6db9500, tree  ECO          +22.3    0        +10.2        --       0          --              1,926 added    release_1_1_status
+eco-step-11                6db9500, tree  routed ECO   -1.8     --       +9.7         --       --         --              --             release_1_1_status
+eco-flat-base-10           6db9500        flat         +20.6    0        +8.3         --       --         --              --             release_1_1_status
+eco-flat-step-10           6db9500        flat         +17.4    0        +8.2         --       --         --              --             release_1_1_status
+scan-enable-eco-2          6db9500        shift STA    --       --       +12.6        --       --         --              --             release_1_1_status
+signoff-top-eco-4          6db9500        sign-off     +21.3    0        +10.2        --       0          212,244 (77%)   39,437 synth   release_1_1_status
+signoff-top-stepping-eco-3 6db9500        sign-off     +17.3    0        +9.7         --       0          199,438 (77%)   39,437 synth   release_1_1_status
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -185,3 +198,11 @@ worst hold over both levels and revisions). The rows at d8acec1 were made
 on the working build whose scripts and constraints that commit holds; their
 cells column is the flow's count against the released DEF, and the
 ``scan-enable-eco`` row gives the ECO'd tops' worst ``scan_en`` hold.
+
+The rows of ``runs/release_1_1_status.rst`` lay STATUS's mend into the ECO.
+Rows marked "08e218a, tree" were made on the working tree after that commit,
+with the plain-sum counters: ``-8`` at the layout repairs' default area price, ``-9``
+at the ECO's price of 20, stopped after the routed repair (its slack is that
+repair's). Rows at 6db9500 were made on the working build of that commit,
+and ``-11`` on its sources with the default price (the stepping's stopped
+after the routed repair).

@@ -44,19 +44,19 @@ sdd_top,timed_endpoints,57502
 sdd_top,wire_length_um,1.42959e+06
 sdd_top_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_eco,bench_latency_cycles,88
-sdd_top_eco,cell_area_um2,9397.57
+sdd_top_eco,cell_area_um2,9441.59
 sdd_top_eco,core_area_um2,275478
 sdd_top_eco,die_area_um2,275478
-sdd_top_eco,excepted_endpoints,27130
+sdd_top_eco,excepted_endpoints,27128
 sdd_top_eco,exceptions,20
 sdd_top_eco,hold_slack_ns,0.010238
 sdd_top_eco,max_delays_ns,16.74
 sdd_top_eco,period_ns,0.74
-sdd_top_eco,power_mw,132.464
-sdd_top_eco,setup_slack_ns,0.010595
-sdd_top_eco,synth_cells,40075
+sdd_top_eco,power_mw,939.725
+sdd_top_eco,setup_slack_ns,0.021329
+sdd_top_eco,synth_cells,39437
 sdd_top_eco,timed_endpoints,69919
-sdd_top_eco,wire_length_um,1.45316e+06
+sdd_top_eco,wire_length_um,1.45465e+06
 sdd_top_stepping,bench_codewords_per_kcycle,1312.5
 sdd_top_stepping,bench_latency_cycles,88
 sdd_top_stepping,cell_area_um2,9457.07
@@ -74,16 +74,16 @@ sdd_top_stepping,timed_endpoints,57502
 sdd_top_stepping,wire_length_um,1.40613e+06
 sdd_top_stepping_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_stepping_eco,bench_latency_cycles,88
-sdd_top_stepping_eco,cell_area_um2,9596.51
+sdd_top_stepping_eco,cell_area_um2,9661.28
 sdd_top_stepping_eco,core_area_um2,260416
 sdd_top_stepping_eco,die_area_um2,260416
-sdd_top_stepping_eco,excepted_endpoints,27130
+sdd_top_stepping_eco,excepted_endpoints,27128
 sdd_top_stepping_eco,exceptions,20
-sdd_top_stepping_eco,hold_slack_ns,0.009673
+sdd_top_stepping_eco,hold_slack_ns,0.009696
 sdd_top_stepping_eco,max_delays_ns,16.74
 sdd_top_stepping_eco,period_ns,0.74
-sdd_top_stepping_eco,power_mw,933.799
-sdd_top_stepping_eco,setup_slack_ns,0.016786
-sdd_top_stepping_eco,synth_cells,40075
+sdd_top_stepping_eco,power_mw,934.327
+sdd_top_stepping_eco,setup_slack_ns,0.017319
+sdd_top_stepping_eco,synth_cells,39437
 sdd_top_stepping_eco,timed_endpoints,69919
-sdd_top_stepping_eco,wire_length_um,1.42973e+06
+sdd_top_stepping_eco,wire_length_um,1.43141e+06

@@ -26,55 +26,67 @@ partitions of 519 rows instead of 557 (the specification's section on the
 stepping; the chip team's notes are in `doc/integration.rst`).
 
 **Release 1.1 is in preparation and not yet cut.** It makes the five
-counters saturate at 0xFFFF_FFFF, sets the ID's revision byte to 2, and
-keeps the configuration copy's toggle synchronizer out of the main reset,
-so that a write whose register change falls in the reset's last cycle
-reaches the engines (release 1.0 lost it). These are a functional ECO on
-both revisions' release 1.0 tops; the engines are the released ones (the
-specification's section on release 1.1, the run records
-`runs/release_1_1_eco.rst` and `runs/release_1_1_reload.rst`, and `eco/`;
-the picture `doc/images/sdd_top_eco_routed.png` shows the 1,460 cells that
-the ECO adds to the base's top, of run `eco-base-7`). The scan-shift
-constraints now time `scan_en` within the shift budget at both levels, and
-the hand-off constraints are written from the routed layouts so that a
-standard timer reads them. A release is the commit whose clean `make
-signoff` gives the verdicts, and that run has not been made for 1.1. On
-the working build of this commit:
+counters saturate at 0xFFFF_FFFF, sets the ID's revision byte to 2, keeps
+the configuration copy's toggle synchronizer out of the main reset, so that
+a write whose register change falls in the reset's last cycle reaches the
+engines (release 1.0 lost it), and keeps STATUS's synchronizer out of the
+register reset, so that a STATUS read captured in the first cycle after a
+register reset shows the main domain's state (release 1.0 showed it in
+reset). These are a functional ECO on both revisions' release 1.0 tops; the
+engines are the released ones (the specification's section on release 1.1,
+the run records `runs/release_1_1_eco.rst`, `runs/release_1_1_reload.rst`
+and `runs/release_1_1_status.rst`, and `eco/`; the picture
+`doc/images/sdd_top_eco_routed.png` shows the 1,804 cells that the ECO adds
+to the base's top, of run `eco-base-10`). The scan-shift constraints time
+`scan_en` within the shift budget at both levels, and the hand-off
+constraints are written from the routed layouts so that a standard timer
+reads them. A release is the commit whose clean `make signoff` gives the
+verdicts, and that run has not been made for 1.1. On the working build of
+this commit:
 
 - Both ECO'd tops route with no violation and meet timing on the flow's
-  extraction: base +10.5 ps setup and +10.2 ps hold (`eco-base-7`),
-  stepping +17.4 and +9.7 ps (`eco-step-7`). No released cell moved or
-  changed size, and both ECO'd netlists are proved equivalent to the
-  patched RTL.
-- The main testbench's case of a single write at the end of a main reset
-  passes on the patched RTL and fails, in the one step after the reset's
-  last edge, on the RTL without the mend (`make eco-reload-demo`). The
-  counter-limit testbench passes on the patched RTL and netlists.
-- `scan_en` in shift: the tops meet hold (+41.7 ps base, +14.2 ps stepping
-  after two buffers that the ECO adds) and flat timing meets everywhere
-  (+8.3 and +8.2 ps hold in shift). **Each engine misses hold at one
-  scan-enable pin that sits on the port's own net: -46.0 ps (base,
+  extraction: base +21.2 ps setup and +10.2 ps hold (`eco-base-10`),
+  stepping +17.4 and +9.7 ps (`eco-step-10`). No released cell moved or
+  changed size, both ECO'd netlists pass the screen (167 of 167 registers)
+  and are proved equivalent to the patched RTL. The counters' sum is now a
+  carry select on the step's low bits: with the plain sum, a synthesis of
+  the patched RTL with STATUS's mend left the stepping 31.8 ps short at
+  `staged_count_q[31]` (`eco-step-8`).
+- The main testbench's STATUS read held through a minimum register reset
+  and captured at R0+2 passes on the patched RTL (`+test=reg_reset`, twelve
+  reads, and one inside a long main reset in `+test=main_reset`) and returns
+  1 on the RTL without the mend (`make eco-status-demo`). The single write
+  at the end of a main reset passes on the patched RTL and fails, in the one
+  step after the reset's last edge, on the RTL without its mend (`make
+  eco-reload-demo`). The counter-limit testbench passes on the patched RTL
+  and netlists, and the four-state reset check on the patched RTL.
+- `scan_en` in shift: the tops meet hold (+41.3 ps base, +12.6 ps
+  stepping after two buffers that the ECO adds) and flat timing meets
+  everywhere (+8.3 and +8.2 ps hold in shift). **Each engine misses hold at
+  one scan-enable pin that sits on the port's own net: -46.0 ps (base,
   `u_control.tag_seq[15]`) and -48.7 ps (stepping, `u_config.cfg_q[40]`)
   at SS.** The released partition is not laid out again in this release,
   so these stay misses until its next layout puts a buffer there.
 - The own scripts pass on both ECO'd layouts: flat timing, scan shift,
-  targets, slack, partitions' feed, walls and the patched reset check.
+  targets, slack, partitions' feed, walls, the counter limits on the routed
+  netlists and the patched reset check.
 - Sign-off, on the working build: **both engines are SIGNOFF FAIL**
   (`signoff-engine-7`, 26 passed; `signoff-engine-stepping-5`, 27 passed),
   on slack (`scan_en` hold in shift -45.2 ps and -48.0 ps at SS, one pin
   each) and electrical (`port_buffers`: the port meets that flop with no
   buffer). Functional timing still meets (setup +20.7 and +11.1 ps, hold
   +8.4 and +8.2 ps). Because an engine fails, each ECO'd top fails sign-off's
-  levels check. The stepping's ECO'd top is otherwise as before
-  (`signoff-top-stepping-eco-2`, **SIGNOFF FAIL**, 28 passed, failed levels
-  and ir open on its `tool:` row): frozen 7 of 7, goals 8 of 8, setup
-  +16.8 ps, hold +9.7 ps, mutants 27 of 30 and 18 of 20, drc passed.
-  The base's ECO'd top (`signoff-top-eco-3`) is **SIGNOFF FAIL** the same
-  way, 29 passed and levels failed: frozen 7 of 7, goals 8 of 8, setup
-  +10.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, drc passed. Its ir
-  check passed only because it ran before the base engine's run had written
-  the partitions' power, so no partition node carried any current. That pass
-  does not stand, and the ir `tool:` row stays.
+  levels check. The base's ECO'd top (`signoff-top-eco-4`) is **SIGNOFF
+  FAIL**, 27 passed: levels, goals (`cells_added` 1,804 against the ECO's
+  own goal of 1,800) and ir open on its `tool:` row (5.34% and 5.55% at the
+  partitions' single nodes, as before); frozen 7 of 7 (4,441 nets routed
+  again), setup +21.3 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, lvs
+  and drc passed. The stepping's (`signoff-top-stepping-eco-3`) is
+  **SIGNOFF FAIL** the same way, 27 passed: levels, goals (`nets_rerouted`
+  6,107 against 6,100) and ir open (5.67% and 5.92%); frozen 7 of 7 (2,182
+  cells added), setup +17.3 ps, hold +9.7 ps, mutants 27 of 30 and 18 of
+  20, lvs and drc passed. The own partition-drop check reads 0.82% and
+  0.79% (VSS) on the ECO'd tops.
 
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
@@ -125,10 +137,10 @@ Other misses, each with its figure: the flow reads the engines' `scan_out`
 ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
-the late one (`tools/README.rst`); CI, which now adds the base's ECO and
-its checks, took 53 minutes in a clean clone of b8f599c (every step passed),
-against an aim of 30; it now also runs the ECO's shift-hold step and the
-reset-end demonstration, and its time on this commit was not measured. Flat timing's +1.8 ps inside a partition was
+the late one (`tools/README.rst`); CI, which builds both levels and the
+base's ECO from the RTL, took 102 minutes (6,129 s) on the clean checkout of
+08e218a (every step passed), against an aim of 30; it now also runs the
+STATUS demonstration, and its time on this commit was not measured. Flat timing's +1.8 ps inside a partition was
 the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
 the released base (`runs/flat_timing_partition.rst`).
 
@@ -143,8 +155,8 @@ the frozen RTL.
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
 | Engine sign-off, release 1.1 working build (shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; slack (`scan_en` hold in shift -45.2 ps at SS) and electrical (`scan_en` unbuffered at that flop) | **SIGNOFF FAIL**: 27 passed; slack (-48.0 ps at SS) and electrical, the same way | `signoff-engine-7`, `signoff-engine-stepping-5` | d8acec1, working build |
-| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 29 passed; levels failed (the engine fails); setup +10.6 ps, hold +10.2 ps; ir passed without the partitions' power, which does not stand | **SIGNOFF FAIL**: 28 passed; levels failed (the engine fails), ir open (`tool:` row); setup +16.8 ps, hold +9.7 ps | `signoff-top-eco-3`, `signoff-top-stepping-eco-2` | 60dfd85, working build |
-| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.7 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +14.2 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco`, `scan-enable-1.0`, `eco-flat-base-7`, `eco-flat-step-7` | d8acec1, working build |
+| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed; levels (the engine fails) and goals (`cells_added` **1,804**, goal 1,800) failed, ir open (`tool:` row); setup +21.3 ps, hold +10.2 ps | **SIGNOFF FAIL**: 27 passed; levels and goals (`nets_rerouted` **6,107**, goal 6,100) failed, ir open (`tool:` row); setup +17.3 ps, hold +9.7 ps | `signoff-top-eco-4`, `signoff-top-stepping-eco-3` | 6db9500, working build |
+| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.3 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +12.6 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco-2`, `scan-enable-1.0`, `eco-flat-base-10`, `eco-flat-step-10` | 6db9500, working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-5` (bench) | fe8b707 |
@@ -181,12 +193,12 @@ and Python 3.11. `make help` lists the targets. The main ones:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels; then the base's release 1.1 ECO through routing with its slack check, screen and equivalence, the counter-limit testbench and its demonstrations, the reset-end write demonstration, the reset check and sign-off's lock, design and bench checks on the patched RTL |
+| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels; then the base's release 1.1 ECO through routing with its slack check, screen and equivalence, the counter-limit testbench and its demonstrations, the reset-end write and STATUS demonstrations, the reset check and sign-off's lock, design and bench checks on the patched RTL |
 | `make signoff` | release 1.1: both revisions side by side to GDS with the ECO laid in, each engine's full sign-off run and then its ECO'd top's (`--record`, one sign-off run at a time), the project's own scripts on the ECO'd layouts and the pin comparison; every step runs, and the target fails if any did. `make signoff-top` still signs off a released top |
 | `make REVISION=stepping TARGET` | any layout target for the stepping, built in `build/stepping/` from the base's synthesized netlists |
 | `make handoff` | both revisions' release 1.1 views for the chip team (GDS, netlists, SDCs for each mode and corner written from the routed layouts and checked by OpenSTA alone, LEF, Liberty at SS, TT and FF, SPEF, pin comparison) in `build/handoff/`; the top's from the ECO'd layout |
 | `make pins-compare` | the stepping's pins against the base's at both levels (`scripts/compare_pins.py`) |
-| `make eco-gds-top` | release 1.1: the ECO (counters, configuration reload) laid into the revision's release 1.0 top, through routing, repair, the scan-enable hold step in shift, extraction and GDS (`eco/eco.mk`, in `build/.../sdd_top/eco/`) |
+| `make eco-gds-top` | release 1.1: the ECO (counters, configuration reload, STATUS's synchronizer) laid into the revision's release 1.0 top, through routing, repair, the scan-enable hold step in shift, extraction and GDS (`eco/eco.mk`, in `build/.../sdd_top/eco/`) |
 | `make final-engine`, `make final-top` | synthesis and layout through routing, the timing ECO and extraction |
 | `make gds-engine`, `make gds-top` | the GDS of a level |
 | `make abstract-engine` | the routed engine's LEF and its Liberty views for SS, FF and TT, one corner a session |
@@ -220,6 +232,7 @@ engine's own output ports at TT (`runs/signoff_third.rst`).
 | ECO screen | `make eco-verify-top` | the ECO'd netlist's changed registers against the patched netlist on 40,960 random states, ahead of the equivalence proof (`scripts/eco_cones.py --verify`; fails on the release 1.0 netlist, and found two false matches in `eco-step-5b`) |
 | ECO equivalence | `make eco-equivalence-top` | the ECO'd routed netlist against the patched RTL |
 | Counter limits | `make eco-limits`, `make eco-limits-demos` | each counter reaching, holding and passing 0xFFFF_FFFF, a main reset clearing it, and ID revision 2, in the patched RTL, the patched netlist and the ECO'd netlist (`tb/sdd_limit_tb.sv` in `eco/counters_saturate.patch`); the demonstrations pass only when the bench fails on release 1.0's RTL, on the old expectation and on a copy without the saturation |
-| Reset-end write | `make eco-reload-demo` | the main testbench's single write at the end of a main reset fails on the patched RTL without the reload's mend, in the E0+2 step alone (and the demonstration's check rejects a passing run) |
+| Reset-end write | `make eco-reload-demo` | the main testbench's single write at the end of a main reset fails on the RTL of the patches before the reload's mend, in the E0+2 step alone (and the demonstration's check rejects a passing run) |
+| STATUS after a register reset | `make eco-status-demo` | the main testbench's STATUS reads held through a minimum register reset return 1 at R0+2 on the RTL of the patches before STATUS's mend, in all six reads and nothing else (`make eco-status-demo STATUS_DEMO_WITHOUT=none`, on the patched RTL, is rejected) |
 | Hand-off constraints | `make handoff-views` | each written SDC is plain SDC that OpenSTA reads alone on the routed netlist, with a delay on every port (`scripts/check_handoff_sdc.py`, `tests/test_check_handoff_sdc.py`; fails on the files in `constraints/`) |
 | Flow against sign-off | `scripts/compare_timing.py` | the flow's final endpoint reports against sign-off's timing of a mode and corner, 20 worst endpoints within 5 ps (`tests/test_compare_timing.py`) |

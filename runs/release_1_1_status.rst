@@ -186,6 +186,11 @@ Excerpts: ``runs/excerpts/signoff-top-eco-4.txt`` and
 again for both revisions on these layouts: the 24 written constraint files
 pass their check and the pins are kept.
 
+A clean clone of dcd80ee, with an empty build folder, rebuilt the base
+from the RTL through the ECO (``make REVISION=base eco-slack-top
+eco-verify-top``, as CI does) in 30 minutes: slack and screen passed, and
+its ECO'd DEF is byte for byte the working build's.
+
 Left unchecked
 --------------
 
@@ -203,4 +208,5 @@ Left unchecked
   a register reset dropped the request is reasoning on the clocks' periods;
   no bench case forces an acknowledge still high at R0+3.
 - Sign-off ran on the working build, one stage at a time, not as a clean
-  ``make signoff`` of one commit.
+  ``make signoff`` of one commit. The stepping was not rebuilt from a clean
+  clone, and the whole of CI was not run on this commit.

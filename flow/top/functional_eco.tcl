@@ -36,15 +36,51 @@ puts "functional eco: $emptied emptied nets removed"
 
 detailed_placement
 
-# The new gates were sized for synthesis's estimate. Only they, and buffers on the nets that
-# they drive or read, may change in the repair: every routed cell is left untouched.
-set untouched {}
+# The new gates were sized for synthesis's estimate. Only they, and buffers on the nets of the
+# paths into them, may change in the repairs: every routed cell is left untouched, and so is
+# every net off those paths, so that no repair buffers a path that the change leaves alone. A
+# path into a new gate runs back through released gates to registers, macros and ports.
+set untouched 0
 foreach inst [$block getInsts] {
-  if {![string match $::env(ECO_PREFIX)* [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![string match $::env(ECO_PREFIX)* [$inst getName]]} {
     $inst setDoNotTouch 1
-    lappend untouched $inst
+    incr untouched
   }
 }
+set on_path [dict create]
+set walked [dict create]
+set todo {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    lappend todo $inst
+    dict set walked [$inst getName] 1
+  }
+}
+while {[llength $todo]} {
+  set inst [lindex $todo end]
+  set todo [lrange $todo 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set on_path [$net getName] 1
+    if {![$iterm isInputSignal]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isSequential] || [$master isBlock] || [dict exists $walked [$source getName]]} continue
+      dict set walked [$source getName] 1
+      lappend todo $source
+    }
+  }
+}
+set released_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $on_path [$net getName]]} continue
+  $net setDoNotTouch 1
+  incr released_nets
+}
+puts "functional eco: [dict size $on_path] nets on the paths into the new gates, $released_nets nets held as released"
 estimate_parasitics -placement
 repair_design_all_nets
 estimate_parasitics -placement
@@ -56,9 +92,6 @@ if {[info exists ::env(ECO_REPAIR_HOOK)]} {
 }
 puts "functional eco: placement estimate, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 detailed_placement
-foreach inst $untouched {
-  $inst setDoNotTouch 0
-}
 
 foreach name [dict keys $held] {
   set inst [$block findInst $name]
@@ -79,4 +112,6 @@ foreach name [lsort -unique $eco_touched] {
 puts "functional eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+# The released cells and nets keep their mark in the database: the repair on extracted wires
+# (functional_eco_repair.tcl) holds the same ones, and clears the marks
 save_stage

@@ -3,18 +3,18 @@
 source $::env(FLOW_DIR)/common/load.tcl
 
 set block [ord::get_db_block]
-set untouched {}
+# The released cells, and the nets off the paths into the new gates, keep the marks that the
+# placement's repair gave them (functional_eco.tcl); the cells that the ECO added, its gates
+# and that repair's buffers, may change here too. Released cells stay where they are.
 set held {}
 foreach inst [$block getInsts] {
-  if {[string match $::env(ECO_PREFIX)* [$inst getName]]} continue
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend untouched $inst
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
+}
+if {![llength $held]} {
+  error "functional eco repair: the database holds no released cell marked untouched"
 }
 
 time_as_signoff eco_repair
@@ -25,9 +25,17 @@ if {[info exists ::env(ECO_REPAIR_CONFIG_HOOK)]} {
 }
 source $::env(ROUTED_REPAIR_HOOK)
 
-foreach inst $untouched {
+set released_nets 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released_nets
+  }
+}
+foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+puts "functional eco repair: [llength $held] released cells and $released_nets nets held as released"
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -150,11 +150,11 @@ parasitics of both levels.
 The paths from ``scan_en`` were timed by a timing session with the shift
 constraints, one level, revision and corner (SS, TT and FF) at a time, on
 each level's extracted parasitics: the released partitions, and the ECO'd
-tops of release 1.1 (runs ``scan-enable-1.0`` and ``scan-enable-eco-2``). The
+tops of release 1.1 (runs ``scan-enable-1.0`` and ``scan-enable-eco-3``). The
 table gives the worst slack over the three corners, with its corner. Every
 endpoint in the port's fan-out is timed, except the four partition pins at
 the top, where the timing models have no check. Flat timing of the ECO'd
-tops with the partitions (runs ``eco-flat-base-10`` and ``eco-flat-step-10``)
+tops with the partitions (runs ``eco-flat-base-13`` and ``eco-flat-step-13``)
 times every endpoint and meets hold in shift by at least +8.3 and +8.2 ps
 at FF, the scan-enable paths included.
 
@@ -162,9 +162,9 @@ at FF, the scan-enable paths included.
 revision   timing                              endpoints setup (ps)     hold (ps)
 ========== =================================== ========= ============== ============
 base       ``sdd_engine`` alone                22,461    +6,329.2 (SS)  -46.0 (SS)
-base       ``sdd_top``, partitions as models   12,417    +5,420.8 (SS)  +41.3 (FF)
+base       ``sdd_top``, partitions as models   12,417    +5,419.2 (SS)  +41.7 (FF)
 stepping   ``sdd_engine`` alone                22,461    +6,438.5 (SS)  -48.7 (SS)
-stepping   ``sdd_top``, partitions as models   12,417    +5,172.8 (SS)  +12.6 (FF)
+stepping   ``sdd_top``, partitions as models   12,417    +5,174.9 (SS)  +12.6 (FF)
 ========== =================================== ========= ============== ============
 
 The endpoints are the scan enables of 22,424 scan flops and the test
@@ -346,10 +346,10 @@ ran, and a STATUS read captured at any later edge was right. With release
 1.0, software can avoid it by not taking STATUS from a read captured at
 R0+2, for example by reading it again.
 
-The figures below are the flow's counts of runs ``eco-base-10`` and
-``eco-step-10``, which sign-off's frozen check confirms
-(``signoff-top-eco-4``, ``signoff-top-stepping-eco-3``). Of the new cones'
-633 gates, those that the repairs did not rebuild are the gates added.
+The figures below are the flow's counts of runs ``eco-base-13`` and
+``eco-step-13``, which sign-off's frozen check confirms
+(``signoff-top-eco-5``, ``signoff-top-stepping-eco-4``). Of the new cones' 633 gates, those that the repairs did
+not rebuild are the gates added.
 
 =============================== ========================== ==========================
 item                            base                       stepping
@@ -360,13 +360,13 @@ registers whose logic changed   167: the five counters,    the same
                                 toggle synchronizer and
                                 last toggle seen, and
                                 STATUS's synchronizer
-gates added (new cones)         589                        605
-buffers and rebuilt gates added 1,215                      1,577, two of them buffers
+gates added (new cones)         621                        617
+buffers and rebuilt gates added 533                        367, two of them buffers
 by the repairs                                             for scan-enable hold in
                                                            shift
 gates removed (released cones)  723                        669
 released cells moved or resized none                       none
-nets routed again               4,441                      6,107
+nets routed again               2,377                      2,182
 ports, pins, outline, clock     unchanged                  unchanged
 tree, scan chains
 =============================== ========================== ==========================
@@ -392,11 +392,7 @@ with no buffer (``signoff-engine-7``, ``signoff-engine-stepping-5``).
 Functional timing still meets (setup +20.7 and +11.1 ps, hold +8.4 and
 +8.2 ps).
 Each ECO'd top therefore fails sign-off's levels check
-(``signoff-top-eco-4``, ``signoff-top-stepping-eco-3``), and the ir row
-stays open on its ``tool:`` reason. Each also misses one of the ECO's own
-goals, so its goals check fails as well: the base adds 1,804 cells against
-its ``cells_added`` goal of 1,800, and the stepping routes 6,107 nets again
-against its ``nets_rerouted`` goal of 6,100.
+(``signoff-top-eco-5``, ``signoff-top-stepping-eco-4``), and the ir row stays open on its ``tool:`` reason.
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

@@ -929,9 +929,11 @@ registers it feeds. With every routed cell locked, the detailed placer
 moves it to the nearest free site. The removed gates free sites in the same
 region, where the spine's use is about 77%. The new gates were sized by
 synthesis for its wire estimate. They are then repaired on the placement's
-wire estimate with every released cell marked untouchable, so only the new
-gates change size and only nets that touch them get buffers. After that the
-touched nets are routed again incrementally, and the final stage's
+wire estimate with every released cell marked untouchable, and every net
+off the paths into the new gates too (a path runs back from a new gate
+through released gates to a register, a macro or a port), so only the new
+gates change size and only the nets of those paths get buffers. After that
+the touched nets are routed again incrementally, and the final stage's
 extraction and timing run unchanged.
 
 In release 1.0 the counters' worst setup slack at SS was +37.1 ps in the
@@ -940,11 +942,12 @@ stepping (``corr_bits_q[9]``, run ``step-top-route-5``), against the tops'
 worst +13.2 and +20.9 ps elsewhere. The OR gate on the step's path adds
 about 10 to 15 ps at SS, and the new gates' places and wires some more, so
 the counters must still meet 0.740 ns. After routing, a repair on extracted
-wires may size the new gates and buffer their nets, with every released
-cell locked and untouchable. The ECO'd tops read +21.2 ps (base, at
-``parity_fail_q[31]``; the distributor +23.3 ps) and +17.4 ps (stepping, at
-``staged_count_q[31]``; the distributor +18.5 ps) on the flow's extraction
-(runs ``eco-base-10`` and ``eco-step-10``). The 167 changed data paths are new paths for hold too,
+wires may size the cells that the ECO added and buffer the same paths'
+nets, with every released cell locked and untouchable. The ECO'd tops read
++13.4 ps (base, at the distributor's released path; the counters +26.6 ps
+at ``corr_bits_q[29]``) and +17.3 ps (stepping, at ``parity_fail_q[31]``;
+the distributor +21.1 ps) on the flow's extraction (runs ``eco-base-13``
+and ``eco-step-13``). The 167 changed data paths are new paths for hold too,
 and read-data bits 0 and 1 are ``reg_clk`` registers fed from the ``clk``
 snapshot, so hold and the crossings are judged again by the ECO's sign-off
 rather than assumed.
@@ -956,7 +959,7 @@ step finds the scan-enable pins with less than 5 ps of hold slack in shift
 and puts a ``BUFx2`` in front of each, one round at a time, with every
 placed cell held. The stepping took two rounds (-13.2 to +2.1 ps, then
 +12.6 ps at FF in the shift timing of the final layout, run
-``scan-enable-eco-2``), and the base needed none. A
+``scan-enable-eco-3``), and the base needed none. A
 general hold repair in that step put 167 buffers in for the one pin. The
 engines' own scan-enable pins are inside the partition, which this release
 does not touch (see the integration notes' standing misses).
@@ -983,19 +986,18 @@ nothing else reads: 723 in the base and 669 in the stepping
 (``cells_removed`` at most 800). The script copies 633 gates in each
 revision, more than the logic itself needs, because the released counters'
 adders are never reused (step 2 of the list above) and are copied whole
-with the new logic. The repairs then buffer the new gates' nets and rebuild
-a few of them, at an area price raised for the ECO (20% of area for 1% of
-the period, against the repair's default of 1.2%; see ``tools/README.rst``):
-on the placement's estimate, aiming 40 ps above zero, 186 and 753 buffers
-net in the base and 177 and 1,335 in the stepping, and on extracted wires
-201 and 29 more. The stepping's shift step adds 2. At the default price
-the stepping's ECO ended 1.8 ps short after its routed repair, and the
-base's added 1,926 cells (runs ``eco-step-11`` and ``eco-base-11``). Runs ``eco-base-10`` and ``eco-step-10`` added 1,804 and
-2,182 cells (589 and 605 of the copied gates, the rest buffers and rebuilt
-gates) and routed 4,441 and 6,107 nets again. ``cells_added`` is held
-at 1,800 (base) and 2,350 (stepping), and ``nets_rerouted`` at 4,500 and
-6,100. These two goals were set from the first runs of the counters'
-change, about a tenth over them, rather than derived beforehand. The base's
-ECO now misses its ``cells_added`` goal by 4 cells and the stepping's its
-``nets_rerouted`` goal by 7 nets (sign-off runs ``signoff-top-eco-4`` and
-``signoff-top-stepping-eco-3``); both stand as misses.
+with the new logic. The repairs then size the new gates and buffer the
+nets of the paths into them, at an area price raised for the ECO (20% of
+area for 1% of the period, against the repair's default of 1.2%; see
+``tools/README.rst``): 1,198 nets in the base and 1,204 in the stepping,
+with the other 64,770 and 66,787 held as released. On the placement's
+estimate, aiming 40 ps above zero, they put in 186 and 201 buffers in the
+base and 177 and 166 in the stepping, and on extracted wires 125 and 2
+more. The stepping's shift step adds 2. Runs ``eco-base-13`` and
+``eco-step-13`` added 1,154 and 984 cells (621 and 617 of the copied gates,
+the rest buffers and rebuilt gates) and routed 2,377 and 2,182 nets again.
+``cells_added`` is held at 1,800 (base) and 2,350 (stepping), and
+``nets_rerouted`` at 4,500 and 6,100. These two goals were set from the
+first runs of the counters' change, about a tenth over them, rather than
+derived beforehand. Both revisions meet all eight goals (sign-off runs
+``signoff-top-eco-5`` and ``signoff-top-stepping-eco-4``).

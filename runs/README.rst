@@ -128,6 +128,17 @@ eco-flat-step-10           6db9500        flat         +17.4    0        +8.2   
 scan-enable-eco-2          6db9500        shift STA    --       --       +12.6        --       --         --              --             release_1_1_status
 signoff-top-eco-4          6db9500        sign-off     +21.3    0        +10.2        --       0          212,244 (77%)   39,437 synth   release_1_1_status
 signoff-top-stepping-eco-3 6db9500        sign-off     +17.3    0        +9.7         --       0          199,438 (77%)   39,437 synth   release_1_1_status
+eco-base-12                3aa6bca, tree  ECO          -4.9     -4.9     +10.2        --       --         --              --             release_1_1_goals
+eco-step-12                3aa6bca, tree  ECO          -25.9    --       +9.7         --       --         --              --             release_1_1_goals
+eco-base-13                155aa9a        ECO          +13.4    0        +10.2        --       0          212,175 (77%)   1,154 added    release_1_1_goals
+eco-step-13                155aa9a        ECO          +17.3    0        +9.7         --       0          199,273 (77%)   984 added      release_1_1_goals
+goals-base-1               155aa9a        goals        --       --       --           --       --         --              1,154 added    release_1_1_goals
+goals-step-1               155aa9a        goals        --       --       --           --       --         --              984 added      release_1_1_goals
+eco-flat-base-13           155aa9a        flat         +13.4    0        +8.3         --       --         --              --             release_1_1_goals
+eco-flat-step-13           155aa9a        flat         +17.3    0        +8.2         --       --         --              --             release_1_1_goals
+scan-enable-eco-3          155aa9a        shift STA    --       --       +12.6        --       --         --              --             release_1_1_goals
+signoff-top-eco-5          155aa9a        sign-off     +13.6    0        +10.2        --       0          212,175 (77%)   39,437 synth   release_1_1_goals
+signoff-top-stepping-eco-4 155aa9a        sign-off     +17.6    0        +9.7         --       0          199,273 (77%)   39,437 synth   release_1_1_goals
 ========================== ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -206,3 +217,11 @@ at the ECO's price of 20, stopped after the routed repair (its slack is that
 repair's). Rows at 6db9500 were made on the working build of that commit,
 and ``-11`` on its sources with the default price (the stepping's stopped
 after the routed repair).
+
+The rows of ``runs/release_1_1_goals.rst`` bring the ECO back within its
+own goals. Rows marked "3aa6bca, tree" were a first try on the working tree
+after that commit (only the nets that a new gate drives or reads free,
+stopped at the final stage's timing). Rows at 155aa9a were made on the
+working build of that commit; ``goals-`` rows (stage "goals") are sign-off's frozen and
+goals checks alone (``--only frozen,goals``), whose goals check fails there
+on the figures that only a whole run measures.

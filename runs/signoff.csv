@@ -44,7 +44,7 @@ sdd_top,timed_endpoints,57502
 sdd_top,wire_length_um,1.42959e+06
 sdd_top_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_eco,bench_latency_cycles,88
-sdd_top_eco,cell_area_um2,9441.59
+sdd_top_eco,cell_area_um2,9373.23
 sdd_top_eco,core_area_um2,275478
 sdd_top_eco,die_area_um2,275478
 sdd_top_eco,excepted_endpoints,27128
@@ -52,11 +52,11 @@ sdd_top_eco,exceptions,20
 sdd_top_eco,hold_slack_ns,0.010238
 sdd_top_eco,max_delays_ns,16.74
 sdd_top_eco,period_ns,0.74
-sdd_top_eco,power_mw,939.725
-sdd_top_eco,setup_slack_ns,0.021329
+sdd_top_eco,power_mw,939.287
+sdd_top_eco,setup_slack_ns,0.013555
 sdd_top_eco,synth_cells,39437
 sdd_top_eco,timed_endpoints,69919
-sdd_top_eco,wire_length_um,1.45465e+06
+sdd_top_eco,wire_length_um,1.45269e+06
 sdd_top_stepping,bench_codewords_per_kcycle,1312.5
 sdd_top_stepping,bench_latency_cycles,88
 sdd_top_stepping,cell_area_um2,9457.07
@@ -74,7 +74,7 @@ sdd_top_stepping,timed_endpoints,57502
 sdd_top_stepping,wire_length_um,1.40613e+06
 sdd_top_stepping_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_stepping_eco,bench_latency_cycles,88
-sdd_top_stepping_eco,cell_area_um2,9661.28
+sdd_top_stepping_eco,cell_area_um2,9495.95
 sdd_top_stepping_eco,core_area_um2,260416
 sdd_top_stepping_eco,die_area_um2,260416
 sdd_top_stepping_eco,excepted_endpoints,27128
@@ -82,8 +82,8 @@ sdd_top_stepping_eco,exceptions,20
 sdd_top_stepping_eco,hold_slack_ns,0.009696
 sdd_top_stepping_eco,max_delays_ns,16.74
 sdd_top_stepping_eco,period_ns,0.74
-sdd_top_stepping_eco,power_mw,934.327
-sdd_top_stepping_eco,setup_slack_ns,0.017319
+sdd_top_stepping_eco,power_mw,933.134
+sdd_top_stepping_eco,setup_slack_ns,0.01762
 sdd_top_stepping_eco,synth_cells,39437
 sdd_top_stepping_eco,timed_endpoints,69919
-sdd_top_stepping_eco,wire_length_um,1.43141e+06
+sdd_top_stepping_eco,wire_length_um,1.42824e+06

@@ -34,10 +34,11 @@ register reset, so that a STATUS read captured in the first cycle after a
 register reset shows the main domain's state (release 1.0 showed it in
 reset). These are a functional ECO on both revisions' release 1.0 tops; the
 engines are the released ones (the specification's section on release 1.1,
-the run records `runs/release_1_1_eco.rst`, `runs/release_1_1_reload.rst`
-and `runs/release_1_1_status.rst`, and `eco/`; the picture
-`doc/images/sdd_top_eco_routed.png` shows the 1,804 cells that the ECO adds
-to the base's top, of run `eco-base-10`). The scan-shift constraints time
+the run records `runs/release_1_1_eco.rst`, `runs/release_1_1_reload.rst`,
+`runs/release_1_1_status.rst` and `runs/release_1_1_goals.rst`, and `eco/`;
+the picture
+`doc/images/sdd_top_eco_routed.png` shows the 1,154 cells that the ECO adds
+to the base's top, of run `eco-base-13`). The scan-shift constraints time
 `scan_en` within the shift budget at both levels, and the hand-off
 constraints are written from the routed layouts so that a standard timer
 reads them. A release is the commit whose clean `make signoff` gives the
@@ -45,13 +46,15 @@ verdicts, and that run has not been made for 1.1. On the working build of
 this commit:
 
 - Both ECO'd tops route with no violation and meet timing on the flow's
-  extraction: base +21.2 ps setup and +10.2 ps hold (`eco-base-10`),
-  stepping +17.4 and +9.7 ps (`eco-step-10`). No released cell moved or
-  changed size, both ECO'd netlists pass the screen (167 of 167 registers)
-  and are proved equivalent to the patched RTL. The counters' sum is now a
-  carry select on the step's low bits: with the plain sum, a synthesis of
-  the patched RTL with STATUS's mend left the stepping 31.8 ps short at
-  `staged_count_q[31]` (`eco-step-8`).
+  extraction: base +13.4 ps setup (a released path; the counters +26.6 ps)
+  and +10.2 ps hold (`eco-base-13`), stepping +17.3 and +9.7 ps
+  (`eco-step-13`). No released cell moved or changed size, both ECO'd
+  netlists pass the screen (167 of 167 registers) and are proved equivalent
+  to the patched RTL. The ECO's repairs change only the new gates and the
+  nets of the paths into them; the ECO adds 1,154 cells and routes 2,377
+  nets again in the base, 984 and 2,182 in the stepping
+  (`runs/release_1_1_goals.rst`). The counters' sum is a carry select on
+  the step's low bits (`runs/release_1_1_status.rst`).
 - The main testbench's STATUS read held through a minimum register reset
   and captured at R0+2 passes on the patched RTL (`+test=reg_reset`, twelve
   reads, and one inside a long main reset in `+test=main_reset`) and returns
@@ -60,7 +63,7 @@ this commit:
   step after the reset's last edge, on the RTL without its mend (`make
   eco-reload-demo`). The counter-limit testbench passes on the patched RTL
   and netlists, and the four-state reset check on the patched RTL.
-- `scan_en` in shift: the tops meet hold (+41.3 ps base, +12.6 ps
+- `scan_en` in shift: the tops meet hold (+41.7 ps base, +12.6 ps
   stepping after two buffers that the ECO adds) and flat timing meets
   everywhere (+8.3 and +8.2 ps hold in shift). **Each engine misses hold at
   one scan-enable pin that sits on the port's own net: -46.0 ps (base,
@@ -76,17 +79,18 @@ this commit:
   each) and electrical (`port_buffers`: the port meets that flop with no
   buffer). Functional timing still meets (setup +20.7 and +11.1 ps, hold
   +8.4 and +8.2 ps). Because an engine fails, each ECO'd top fails sign-off's
-  levels check. The base's ECO'd top (`signoff-top-eco-4`) is **SIGNOFF
-  FAIL**, 27 passed: levels, goals (`cells_added` 1,804 against the ECO's
-  own goal of 1,800) and ir open on its `tool:` row (5.34% and 5.55% at the
-  partitions' single nodes, as before); frozen 7 of 7 (4,441 nets routed
-  again), setup +21.3 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, lvs
-  and drc passed. The stepping's (`signoff-top-stepping-eco-3`) is
-  **SIGNOFF FAIL** the same way, 27 passed: levels, goals (`nets_rerouted`
-  6,107 against 6,100) and ir open (5.67% and 5.92%); frozen 7 of 7 (2,182
-  cells added), setup +17.3 ps, hold +9.7 ps, mutants 27 of 30 and 18 of
-  20, lvs and drc passed. The own partition-drop check reads 0.82% and
-  0.79% (VSS) on the ECO'd tops.
+  levels check, and fails only that. The base's ECO'd top
+  (`signoff-top-eco-5`) is **SIGNOFF FAIL**, 28 passed: levels failed, and ir is
+  open on its `tool:` row (5.34% and 5.55% at the partitions' single nodes,
+  as before); goals 8 of 8 (1,154 cells added against 1,800, 2,377 nets
+  routed again against 4,500), frozen 7 of 7, setup +13.6 ps, hold
+  +10.2 ps, mutants 27 of 30 and 18 of 20, lvs and drc passed. The
+  stepping's (`signoff-top-stepping-eco-4`) is **SIGNOFF FAIL** the same
+  way, 28 passed: levels failed, ir open (5.67% and 5.92%); goals 8 of 8
+  (984 cells added against 2,350, 2,182 nets routed again against
+  6,100), frozen 7 of 7, setup +17.6 ps, hold +9.7 ps, mutants 27 of 30
+  and 18 of 20, lvs and drc passed. The own partition-drop check reads 0.82%
+  and 0.79% (VSS) on the ECO'd tops.
 
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
@@ -138,9 +142,9 @@ ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
 the late one (`tools/README.rst`); CI, which builds both levels and the
-base's ECO from the RTL, took 102 minutes (6,129 s) on the clean checkout of
-08e218a (every step passed), against an aim of 30; it now also runs the
-STATUS demonstration, and its time on this commit was not measured. Flat timing's +1.8 ps inside a partition was
+base's ECO from the RTL, took 102 minutes (6,119 s) on the clean checkout of
+3aa6bca (every step passed), against an aim of 30; its time on this commit
+was not measured. Flat timing's +1.8 ps inside a partition was
 the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
 the released base (`runs/flat_timing_partition.rst`).
 
@@ -155,8 +159,8 @@ the frozen RTL.
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
 | Engine sign-off, release 1.1 working build (shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; slack (`scan_en` hold in shift -45.2 ps at SS) and electrical (`scan_en` unbuffered at that flop) | **SIGNOFF FAIL**: 27 passed; slack (-48.0 ps at SS) and electrical, the same way | `signoff-engine-7`, `signoff-engine-stepping-5` | d8acec1, working build |
-| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed; levels (the engine fails) and goals (`cells_added` **1,804**, goal 1,800) failed, ir open (`tool:` row); setup +21.3 ps, hold +10.2 ps | **SIGNOFF FAIL**: 27 passed; levels and goals (`nets_rerouted` **6,107**, goal 6,100) failed, ir open (`tool:` row); setup +17.3 ps, hold +9.7 ps | `signoff-top-eco-4`, `signoff-top-stepping-eco-3` | 6db9500, working build |
-| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.3 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +12.6 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco-2`, `scan-enable-1.0`, `eco-flat-base-10`, `eco-flat-step-10` | 6db9500, working build |
+| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed; levels failed (the engine fails), ir open (`tool:` row); goals 8 of 8 (1,154 cells added, 2,377 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF FAIL**: 28 passed; levels failed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-5`, `signoff-top-stepping-eco-4` | 155aa9a, working build |
+| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.7 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +12.6 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco-3`, `scan-enable-1.0`, `eco-flat-base-13`, `eco-flat-step-13` | 155aa9a, working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-5` (bench) | fe8b707 |

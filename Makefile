@@ -150,6 +150,7 @@ slack-top: final-top
 CI_STEPS = test-model test-engine final-engine slack-engine check-engine equivalence-engine scan-shift-engine \
            final-top slack-top check-top equivalence-top scan-shift-top flat-timing early-engine early-top \
            check-stepping pins-compare partition-feed-top \
+           eco-slack-engine eco-equivalence-engine eco-scan-shift-engine \
            eco-slack-top eco-verify-top eco-equivalence-top eco-limits eco-limits-demos eco-reload-demo eco-status-demo eco-xcheck \
            bench-simulator xcheck bench-engine bench-top bench-eco
 ci:
@@ -162,8 +163,9 @@ ci:
 	echo "CI: every step passed"; \
 	echo "$$passed passed, 0 failed"
 
-# Sign-off of release 1.1: both revisions from the RTL to GDS with the counters' ECO laid in, the
-# engines' sign-off, the ECO'd tops' sign-off and the project's own scripts on the ECO'd layouts.
+# Sign-off of release 1.1: both revisions from the RTL to GDS with the ECOs laid in (the top's
+# functional change, the engine's scan enable), the ECO'd engines' sign-off, the ECO'd tops'
+# sign-off and the project's own scripts on the ECO'd layouts.
 # The two revisions run side by side, each as one chain of steps that goes on past a failure;
 # the target fails at the end if any step did. Sign-off runs hold a lock, so that only one runs
 # at a time: a top's and an engine's side by side ran out of memory. The own scripts come
@@ -175,15 +177,20 @@ SIGNOFF_JOBS_ENGINE ?= 6
 SIGNOFF_JOBS_TOP ?= 14
 SIGNOFF_CONFIG := $(if $(filter stepping,$(REVISION)),_stepping)
 SIGNOFF_LOCK = flock $(BASE_BUILD)/.signoff.lock
-SIGNOFF_STEPS = gds-engine eco-gds-top check-engine slack-engine scan-shift-engine eco-slack-top eco-verify-top \
-                eco-equivalence-top eco-check-top \
+SIGNOFF_STEPS = eco-gds-engine eco-gds-top eco-check-engine eco-slack-engine eco-scan-shift-engine eco-equivalence-engine \
+                eco-slack-top eco-verify-top eco-equivalence-top eco-check-top \
                 eco-macro-walls-top eco-partition-feed-top eco-flat-timing eco-scan-shift-top eco-limits-routed \
-                signoff-engine eco-partition-drop-top signoff-eco-top
+                signoff-eco-engine eco-partition-drop-top signoff-eco-top
 SIGNOFF_LOGS = $(BASE_BUILD)/release
-.PHONY: signoff signoff-chain signoff-engine signoff-top signoff-eco-top check-stepping
+.PHONY: signoff signoff-chain signoff-engine signoff-eco-engine signoff-top signoff-eco-top check-stepping
+# The released engine's own sign-off, outside the release run
 signoff-engine: gds-engine
 	@mkdir -p $(BASE_BUILD)
 	$(SIGNOFF_LOCK) signoff run signoff/sdd_engine$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS_ENGINE) --record
+
+signoff-eco-engine: eco-gds-engine
+	@mkdir -p $(BASE_BUILD)
+	$(SIGNOFF_LOCK) signoff run signoff/sdd_engine$(SIGNOFF_CONFIG)_eco.toml -j $(SIGNOFF_JOBS_ENGINE) --record
 
 # The released top's own sign-off, outside the release run
 signoff-top: gds-top

@@ -49,10 +49,16 @@ ECO_REGISTERS := 'u_counters.cw_count_q[*' 'u_counters.corr_bits_q[*' 'u_counter
                  'u_counters.drop_count_q[*' 'u_counters.staged_count_q[*' 'u_regs.rp_rdata[0]' 'u_regs.rp_rdata[1]' \
                  'u_config.u_toggle_sync.stage*' 'u_config.toggle_seen_q*' 'u_regs.u_status_sync.stage*'
 
-eco_layout = $(call layout_env,$(TOP)) $(ECO_LAYOUT_HOOKS) BUILD_DIR=$(TE) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
+# The ECO'd top is laid out, timed and merged with the ECO'd engine (flow/engine/engine.mk): its
+# sessions read the ECO'd engine's views wherever the released top's read the released ones.
+# The patched synthesis and the cones of the released top keep the released views.
+ECO_ENGINE_VIEWS := $(EE)/abstract
+eco_views = $(subst $(ENGINE_ABSTRACT)/,$(ECO_ENGINE_VIEWS)/,$(1))
+ECO_ROUTE_INPUTS = $(call eco_views,$(TOP_ROUTE_INPUTS))
+eco_layout = $(call eco_views,$(call layout_env,$(TOP)) $(ECO_LAYOUT_HOOKS) BUILD_DIR=$(TE) KIT_LEF="$(TOP_LEF)" KIT_LIB="$(TOP_LIB_SS)" \
              NETLIST=$(ES_ECO)/synth.v FLOW_SDC=$(TOP_FLOW_SDC) STAGE_IN=$(2) STAGE_OUT=$(TE)/$(3) $(4) \
              $(LAYOUT) flow/$(1) > $(TE)/logs/$(basename $(3)).log 2>&1 \
-             || { tail -20 $(TE)/logs/$(basename $(3)).log; exit 1; }
+             || { tail -20 $(TE)/logs/$(basename $(3)).log; exit 1; })
 
 .PHONY: eco-config eco-edits-top eco-cones-top eco-route-top eco-repair-top eco-shift-hold-top eco-final-top eco-gds-top \
         eco-slack-top
@@ -74,34 +80,34 @@ eco-cones-top: eco-edits-top
 eco-config: eco-edits-top
 	python3 scripts/eco_cones.py --report $(TE)/cones.json --from-report --config $(ECO_SIGNOFF) --write-config
 
-eco-route-top: eco-cones-top
-	$(call stage,$(TE)/1_eco.stamp,$(TE)/cones.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco.tcl $(ECO_REPAIR_FILES),$(TE)/1_eco.odb,\
+eco-route-top: eco-cones-top eco-abstract-engine
+	$(call stage,$(TE)/1_eco.stamp,$(TE)/cones.stamp $(ECO_ROUTE_INPUTS) flow/top/functional_eco.tcl $(ECO_REPAIR_FILES),$(TE)/1_eco.odb,\
 	  $(call eco_layout,top/functional_eco.tcl,$(T)/6_final.odb,1_eco.odb,$(TOP_ROUTED) ECO_EDITS=$(TE)/edits.tcl ECO_PREFIX=eco_ ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=10))
 	@grep -h "^functional eco\|DRT-0199" $(TE)/logs/1_eco.log | tail -5 || true
 
 # Repair on extracted wires, with the released cells untouched
 eco-repair-top: eco-route-top
-	$(call stage,$(TE)/2_repair.stamp,$(TE)/1_eco.stamp $(TOP_ROUTE_INPUTS) flow/top/functional_eco_repair.tcl $(ROUTED_REPAIR) $(ECO_REPAIR_FILES),$(TE)/2_repair.odb,\
+	$(call stage,$(TE)/2_repair.stamp,$(TE)/1_eco.stamp $(ECO_ROUTE_INPUTS) flow/top/functional_eco_repair.tcl $(ROUTED_REPAIR) $(ECO_REPAIR_FILES),$(TE)/2_repair.odb,\
 	  $(call eco_layout,top/functional_eco_repair.tcl,$(TE)/1_eco.odb,2_repair.odb,$(TOP_ROUTED) ECO_PREFIX=eco_ ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=-0.1))
 	@grep -h "^functional eco repair" $(TE)/logs/2_repair.log || true
 
 # The same extraction and timing as the released layout's final stage
 # Hold in scan shift, against the shift constraints, where the scan enable is timed
 eco-shift-hold-top: eco-repair-top
-	$(call stage,$(TE)/3_shift_hold.stamp,$(TE)/2_repair.stamp $(TOP_ROUTE_INPUTS) $(TOP_SHIFT_SDC) flow/top/shift_hold_repair.tcl,$(TE)/3_shift_hold.odb,\
-	  $(call eco_layout,top/shift_hold_repair.tcl,$(TE)/2_repair.odb,3_shift_hold.odb,$(TOP_ROUTED) FLOW_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=5 SHIFT_HOLD_BUFFER=BUFx2_ASAP7_75t_R))
+	$(call stage,$(TE)/3_shift_hold.stamp,$(TE)/2_repair.stamp $(ECO_ROUTE_INPUTS) $(TOP_SHIFT_SDC) flow/common/shift_hold_repair.tcl,$(TE)/3_shift_hold.odb,\
+	  $(call eco_layout,common/shift_hold_repair.tcl,$(TE)/2_repair.odb,3_shift_hold.odb,$(TOP_ROUTED) FLOW_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=5 SHIFT_HOLD_BUFFER=BUFx2_ASAP7_75t_R))
 	@grep -h "^shift hold repair" $(TE)/logs/3_shift_hold.log || true
 
 eco-final-top: eco-shift-hold-top
-	$(call stage,$(TE)/6_final.stamp,$(TE)/3_shift_hold.stamp $(TOP_ROUTE_INPUTS) $(ENGINE_LIB_TT) $(TOP_SHIFT_SDC) flow/common/final.tcl,\
+	$(call stage,$(TE)/6_final.stamp,$(TE)/3_shift_hold.stamp $(ECO_ROUTE_INPUTS) $(ECO_ENGINE_VIEWS)/$(ENGINE)_tt.lib $(TOP_SHIFT_SDC) flow/common/final.tcl,\
 	  $(TE)/6_final.def $(TE)/6_final.v $(TE)/6_final.spef,\
 	  $(call eco_layout,common/final.tcl,$(TE)/3_shift_hold.odb,6_final.odb,$(TOP_ROUTED) KIT_LIB_TYPICAL="$(TOP_LIB_TT)"))
 	@grep -h "^6_final" $(TE)/logs/6_final.log || true
 
-eco-gds-top: eco-final-top gds-engine
-	$(call stage,$(TE)/6_gds.stamp,$(TE)/6_final.stamp $(E)/6_gds.stamp scripts/def2gds.py,$(TE)/6_final.gds,\
+eco-gds-top: eco-final-top eco-gds-engine
+	$(call stage,$(TE)/6_gds.stamp,$(TE)/6_final.stamp $(EE)/6_gds.stamp scripts/def2gds.py,$(TE)/6_final.gds,\
 	  $(STREAM) -rd def=$(TE)/6_final.def -rd out=$(TE)/6_final.gds -rd lefs="$(TOP_LEF)" \
-	  -rd gds="$(KIT_GDS) $(E)/6_final.gds" -rd abstract="fakeram7_64x256 fakeram_256x128" > $(TE)/logs/6_gds.log 2>&1 \
+	  -rd gds="$(KIT_GDS) $(EE)/6_final.gds" -rd abstract="fakeram7_64x256 fakeram_256x128" > $(TE)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TE)/logs/6_gds.log; exit 1; })
 
 eco-slack-top: eco-final-top
@@ -128,23 +134,23 @@ eco-macro-walls-top: eco-gds-top
 	python3 scripts/check_macro_walls.py --gds $(TE)/6_final.gds --def $(TE)/6_final.def \
 	  --lef $(KIT)/lef/fakeram_256x128.lef --macro fakeram_256x128
 
-eco-partition-feed-top: eco-final-top abstract-engine
-	python3 scripts/check_partition_feed.py --def $(TE)/6_final.def --lef $(E)/abstract/$(ENGINE).lef --macro $(ENGINE)
+eco-partition-feed-top: eco-final-top eco-abstract-engine
+	python3 scripts/check_partition_feed.py --def $(TE)/6_final.def --lef $(ECO_ENGINE_VIEWS)/$(ENGINE).lef --macro $(ENGINE)
 
-eco-partition-drop-top: eco-final-top abstract-engine
-	python3 scripts/partition_drop.py --def $(TE)/6_final.def --lef $(E)/abstract/$(ENGINE).lef --macro $(ENGINE) \
-	  --sources $(ECO_SIGNOFF) --power-report $(BASE_BUILD)/signoff/$(ENGINE)$(SIGNOFF_CONFIG)/report.json \
+eco-partition-drop-top: eco-final-top eco-abstract-engine
+	python3 scripts/partition_drop.py --def $(TE)/6_final.def --lef $(ECO_ENGINE_VIEWS)/$(ENGINE).lef --macro $(ENGINE) \
+	  --sources $(ECO_SIGNOFF) --power-report $(BASE_BUILD)/signoff/$(ENGINE)$(SIGNOFF_CONFIG)_eco/report.json \
 	  --rc $(KIT)/setRC.tcl --tech-lef $(firstword $(KIT_LEF))
 
 eco-check-top: eco-final-top
 	python3 scripts/check_targets.py --level top --revision $(REVISION) --def $(TE)/6_final.def --lef $(TOP_LEF) \
 	  --settings flow/top/global_place.tcl flow/top/repair.tcl flow/top/detail_place.tcl flow/top/top.mk
 
-eco-flat-timing: eco-final-top
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(TE) FLAT=$(TE)/flat
+eco-flat-timing: eco-final-top eco-final-engine
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(TE) FLAT_ENGINE=$(EE) FLAT=$(TE)/flat
 
-eco-scan-shift-top: eco-final-top
-	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(TE)/6_final.v
+eco-scan-shift-top: eco-final-top eco-final-engine
+	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(TE)/6_final.v ENGINE_NETLIST=$(EE)/6_final.v
 
 # The four-state reset check on the patched RTL
 eco-xcheck: eco-source
@@ -157,7 +163,7 @@ eco-pins-compare:
 	$(MAKE) --no-print-directory REVISION=stepping eco-final-top
 	python3 scripts/compare_pins.py --report $(ECO)/pins.txt \
 	  --level $(TOP) $(BASE_BUILD)/$(TOP)/eco/6_final.def $(BASE_BUILD)/stepping/$(TOP)/eco/6_final.def \
-	  --level $(ENGINE) $(BASE_BUILD)/$(ENGINE)/abstract/$(ENGINE).lef $(BASE_BUILD)/stepping/$(ENGINE)/abstract/$(ENGINE).lef
+	  --level $(ENGINE) $(BASE_BUILD)/$(ENGINE)/eco/abstract/$(ENGINE).lef $(BASE_BUILD)/stepping/$(ENGINE)/eco/abstract/$(ENGINE).lef
 
 # Sign-off's function checks on the patched RTL and its bench
 .PHONY: bench-eco
@@ -170,13 +176,13 @@ ECO_ABSTRACT_INPUTS = $(TE)/6_final.stamp $(TOP_LOAD) $(TOP_SDC) flow/engine/abs
 eco_abstract = $(call eco_layout,engine/abstract.tcl,$(TE)/6_final.odb,abstract/$(1).odb,\
                FLOW_SDC=$(TOP_SDC) CLOCK_TREE_BUILT=1 ABSTRACT_CORNER=$(1) ABSTRACT_SPEF=$(TE)/6_final.spef \
                KIT_LIB="$(2) $(KIT_LIB_DIR)/fakeram_256x128.lib $(3)")
-eco-abstract-top: eco-final-top
+eco-abstract-top: eco-final-top eco-abstract-engine
 	@mkdir -p $(TE)/abstract $(TE)/logs/abstract
-	$(call stage,$(TE)/abstract/ss.stamp,$(ECO_ABSTRACT_INPUTS) $(ENGINE_LIB_SS),\
+	$(call stage,$(TE)/abstract/ss.stamp,$(ECO_ABSTRACT_INPUTS) $(ECO_ENGINE_VIEWS)/$(ENGINE)_ss.lib,\
 	  $(TE)/abstract/$(TOP).lef $(TE)/abstract/$(TOP)_ss.lib,$(call eco_abstract,ss,$(KIT_LIB_SS),$(ENGINE_LIB_SS)))
-	$(call stage,$(TE)/abstract/tt.stamp,$(ECO_ABSTRACT_INPUTS) $(ENGINE_LIB_TT),\
+	$(call stage,$(TE)/abstract/tt.stamp,$(ECO_ABSTRACT_INPUTS) $(ECO_ENGINE_VIEWS)/$(ENGINE)_tt.lib,\
 	  $(TE)/abstract/$(TOP)_tt.lib,$(call eco_abstract,tt,$(KIT_LIB_TT),$(ENGINE_LIB_TT)))
-	$(call stage,$(TE)/abstract/ff.stamp,$(ECO_ABSTRACT_INPUTS) $(ENGINE_LIB_FF),\
+	$(call stage,$(TE)/abstract/ff.stamp,$(ECO_ABSTRACT_INPUTS) $(ECO_ENGINE_VIEWS)/$(ENGINE)_ff.lib,\
 	  $(TE)/abstract/$(TOP)_ff.lib,$(call eco_abstract,ff,$(KIT_LIB_FF),$(ENGINE_LIB_FF)))
 
 # A quick screen of the ECO'd netlist ahead of the equivalence check: the changed registers'

@@ -131,3 +131,74 @@ gds-engine: final-engine
 	  $(STREAM) -rd def=$(E)/6_final.def -rd out=$(E)/6_final.gds -rd lefs="$(KIT_LEF)" \
 	  -rd gds="$(KIT_GDS)" -rd abstract="fakeram7_64x256" > $(E)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(E)/logs/6_gds.log; exit 1; })
+
+# Release 1.1: the scan enable's hold in scan shift, as an ECO on the released engine. The
+# scan enable's port net gets a buffer in front of each load that is not one, and a
+# scan-enable pin that misses hold gets buffers in front of it (flow/common/shift_hold_repair.tcl).
+# Every released cell stays where it is; the ECO'd engine builds in eco/ with views of its own,
+# which the ECO'd top is timed and merged with. The released views stay the released top's.
+EE := $(E)/eco
+ENGINE_SHIFT_SDC := constraints/$(ENGINE)/shift.sdc
+# $(1) script, $(2) input database, $(3) output database in eco/, $(4) further settings
+eco_engine_layout = $(call layout_env,$(ENGINE)) BUILD_DIR=$(EE) NETLIST=$(ES)/synth.v FLOW_SDC=$(ENGINE_SDC) \
+                    STAGE_IN=$(2) STAGE_OUT=$(EE)/$(3) $(4) $(LAYOUT) flow/$(1) > $(EE)/logs/$(notdir $(basename $(3))).log 2>&1 \
+                    || { tail -20 $(EE)/logs/$(notdir $(basename $(3))).log; exit 1; }
+
+.PHONY: eco-shift-hold-engine eco-final-engine eco-gds-engine eco-abstract-engine eco-slack-engine \
+        eco-check-engine eco-netlist-engine eco-equivalence-engine eco-scan-shift-engine
+
+eco-shift-hold-engine: final-engine
+	@mkdir -p $(EE)/logs
+	$(call stage,$(EE)/1_shift_hold.stamp,$(E)/6_final.stamp $(ENGINE_LOAD) $(ENGINE_SHIFT_SDC) flow/common/shift_hold_repair.tcl,\
+	  $(EE)/1_shift_hold.odb,$(call eco_engine_layout,common/shift_hold_repair.tcl,$(E)/6_final.odb,1_shift_hold.odb,\
+	  $(ENGINE_ROUTED) FLOW_SDC=$(ENGINE_SHIFT_SDC) SHIFT_HOLD_MARGIN=10 SHIFT_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  SHIFT_HOLD_STEP=15 PORT_BUFFER_PORTS=scan_en))
+	@grep -h "^shift hold repair" $(EE)/logs/1_shift_hold.log || true
+
+eco-final-engine: eco-shift-hold-engine
+	$(call stage,$(EE)/6_final.stamp,$(EE)/1_shift_hold.stamp $(ENGINE_LOAD) $(ENGINE_SHIFT_SDC) flow/common/final.tcl,\
+	  $(EE)/6_final.def $(EE)/6_final.v $(EE)/6_final.spef,\
+	  $(call eco_engine_layout,common/final.tcl,$(EE)/1_shift_hold.odb,6_final.odb,$(ENGINE_ROUTED) KIT_LIB_TYPICAL="$(KIT_LIB_TT)"))
+	@grep -h "^6_final" $(EE)/logs/6_final.log || true
+
+eco-gds-engine: eco-final-engine
+	$(call stage,$(EE)/6_gds.stamp,$(EE)/6_final.stamp scripts/def2gds.py,$(EE)/6_final.gds,\
+	  $(STREAM) -rd def=$(EE)/6_final.def -rd out=$(EE)/6_final.gds -rd lefs="$(KIT_LEF)" \
+	  -rd gds="$(KIT_GDS)" -rd abstract="fakeram7_64x256" > $(EE)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(EE)/logs/6_gds.log; exit 1; })
+
+# The ECO'd engine's LEF and views, one corner a session, as the released engine's
+eco_engine_abstract = $(call eco_engine_layout,engine/abstract.tcl,$(EE)/6_final.odb,abstract/$(1).odb,\
+                      CLOCK_TREE_BUILT=1 ABSTRACT_CORNER=$(1) ABSTRACT_SPEF=$(EE)/6_final.spef KIT_LIB="$(2)")
+eco-abstract-engine: eco-final-engine
+	@mkdir -p $(EE)/abstract
+	$(call stage,$(EE)/abstract/ss.stamp,$(EE)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(EE)/abstract/$(ENGINE).lef $(EE)/abstract/$(ENGINE)_ss.lib,$(call eco_engine_abstract,ss,$(KIT_LIB_SS)))
+	$(call stage,$(EE)/abstract/ff.stamp,$(EE)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(EE)/abstract/$(ENGINE)_ff.lib,$(call eco_engine_abstract,ff,$(KIT_LIB_FF)))
+	$(call stage,$(EE)/abstract/tt.stamp,$(EE)/6_final.stamp $(ENGINE_LOAD) flow/engine/abstract.tcl,\
+	  $(EE)/abstract/$(ENGINE)_tt.lib,$(call eco_engine_abstract,tt,$(KIT_LIB_TT)))
+	@ls -l $(EE)/abstract/*.lef $(EE)/abstract/*.lib
+
+# The released engine's checks, on the ECO'd engine
+eco-slack-engine: eco-final-engine
+	python3 scripts/check_slack.py eco_sdd_engine $(EE)/reports/6_final_slack.txt
+
+eco-check-engine: eco-final-engine
+	python3 scripts/check_targets.py --level engine --revision $(REVISION) --def $(EE)/6_final.def --lef $(KIT_LEF) \
+	  --settings flow/engine/place.tcl flow/engine/engine.mk
+
+eco-netlist-engine: eco-final-engine
+	$(call stage,$(EE)/6_final_netlist.stamp,$(EE)/6_final.stamp $(ENGINE_LOAD) flow/common/netlist.tcl,\
+	  $(EE)/equivalence/in/net.v,\
+	  $(call eco_engine_layout,common/netlist.tcl,$(EE)/6_final.odb,6_final_netlist.odb,\
+	  NETLIST_OUT=$(EE)/6_final_netlist.v FUNCTIONAL_OUT=$(EE)/equivalence/in/net.v SCAN_OUTPUTS="scan_out*"))
+
+eco-equivalence-engine: eco-netlist-engine
+	$(call stage,$(EE)/equivalence/equivalence.stamp,$(EE)/6_final_netlist.stamp $(ENGINE_RTL) $(EQUIVALENCE_SCRIPT),\
+	  $(EE)/equivalence/report.json,\
+	  $(EQUIVALENCE) $(ENGINE) $(EE)/equivalence $(ES)/stages "$(ENGINE_RTL)" > $(EE)/logs/equivalence.log 2>&1 \
+	  || { tail -20 $(EE)/logs/equivalence.log; exit 1; })
+
+eco-scan-shift-engine: eco-final-engine
+	$(MAKE) --no-print-directory scan-shift-engine ENGINE_NETLIST=$(EE)/6_final.v

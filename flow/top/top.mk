@@ -176,24 +176,26 @@ partition-drop-top: final-top abstract-engine
 FLAT ?= $(BUILD)/flat
 # The routed top that flat timing reads
 FLAT_TOP ?= $(T)
+# The routed engine that flat timing reads
+FLAT_ENGINE ?= $(E)
 flat_session = env KIT=$(KIT) KIT_LEF="$(KIT_LEF) $(KIT)/lef/fakeram_256x128.lef" KIT_LIB="$(1) $(KIT_LIB_DIR)/fakeram_256x128.lib" \
                FLAT_CORNER=$(2) FLAT_MODE=$(3) FLOW_SDC=constraints/$(TOP)/$(3).sdc \
                TOP_NETLIST=$(FLAT_TOP)/6_final.v TOP_SPEF=$(FLAT_TOP)/6_final.spef \
-               ENGINE_NETLIST=$(E)/6_final.v ENGINE_SPEF=$(E)/6_final.spef FLAT_OUT=$(FLAT)/$(3)_$(2) \
-               TOP_REGISTERS=$(FLAT_TOP)/reports/port_registers.txt ENGINE_REGISTERS=$(E)/reports/port_registers.txt \
+               ENGINE_NETLIST=$(FLAT_ENGINE)/6_final.v ENGINE_SPEF=$(FLAT_ENGINE)/6_final.spef FLAT_OUT=$(FLAT)/$(3)_$(2) \
+               TOP_REGISTERS=$(FLAT_TOP)/reports/port_registers.txt ENGINE_REGISTERS=$(FLAT_ENGINE)/reports/port_registers.txt \
                $(LAYOUT) flow/common/flat_timing.tcl > $(FLAT)/$(3)_$(2).log 2>&1 \
                || { tail -20 $(FLAT)/$(3)_$(2).log; exit 1; }
 
 .PHONY: flat-timing
 flat-timing: final-top final-engine
 	@mkdir -p $(FLAT)
-	$(call stage,$(FLAT)/func_ss.stamp,$(FLAT_TOP)/6_final.stamp $(E)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
+	$(call stage,$(FLAT)/func_ss.stamp,$(FLAT_TOP)/6_final.stamp $(FLAT_ENGINE)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
 	  $(FLAT)/func_ss.summary.txt,$(call flat_session,$(KIT_LIB_SS),ss,func))
-	$(call stage,$(FLAT)/func_ff.stamp,$(FLAT_TOP)/6_final.stamp $(E)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
+	$(call stage,$(FLAT)/func_ff.stamp,$(FLAT_TOP)/6_final.stamp $(FLAT_ENGINE)/6_final.stamp $(TOP_SDC) flow/common/flat_timing.tcl,\
 	  $(FLAT)/func_ff.summary.txt,$(call flat_session,$(KIT_LIB_FF),ff,func))
-	$(call stage,$(FLAT)/shift_ss.stamp,$(FLAT_TOP)/6_final.stamp $(E)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
+	$(call stage,$(FLAT)/shift_ss.stamp,$(FLAT_TOP)/6_final.stamp $(FLAT_ENGINE)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
 	  $(FLAT)/shift_ss.summary.txt,$(call flat_session,$(KIT_LIB_SS),ss,shift))
-	$(call stage,$(FLAT)/shift_ff.stamp,$(FLAT_TOP)/6_final.stamp $(E)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
+	$(call stage,$(FLAT)/shift_ff.stamp,$(FLAT_TOP)/6_final.stamp $(FLAT_ENGINE)/6_final.stamp $(TOP_SHIFT_SDC) flow/common/flat_timing.tcl,\
 	  $(FLAT)/shift_ff.summary.txt,$(call flat_session,$(KIT_LIB_FF),ff,shift))
 	python3 scripts/check_flat_timing.py $(FLAT)
 

@@ -149,8 +149,9 @@ parasitics of both levels.
 
 The paths from ``scan_en`` were timed by a timing session with the shift
 constraints, one level, revision and corner (SS, TT and FF) at a time, on
-each level's extracted parasitics: the released partitions, and the ECO'd
-tops of release 1.1 (runs ``scan-enable-1.0`` and ``scan-enable-eco-3``). The
+each level's extracted parasitics: the ECO'd partitions of release 1.1 (run
+``scan-enable-engine-eco-1``), and the ECO'd tops as they stood before the
+partitions' ECO (run ``scan-enable-eco-3``). The
 table gives the worst slack over the three corners, with its corner. Every
 endpoint in the port's fan-out is timed, except the four partition pins at
 the top, where the timing models have no check. Flat timing of the ECO'd
@@ -161,22 +162,26 @@ at FF, the scan-enable paths included.
 ========== =================================== ========= ============== ============
 revision   timing                              endpoints setup (ps)     hold (ps)
 ========== =================================== ========= ============== ============
-base       ``sdd_engine`` alone                22,461    +6,329.2 (SS)  -46.0 (SS)
+base       ``sdd_engine`` alone                22,461    +6,283.2 (SS)  +25.4 (FF)
 base       ``sdd_top``, partitions as models   12,417    +5,419.2 (SS)  +41.7 (FF)
-stepping   ``sdd_engine`` alone                22,461    +6,438.5 (SS)  -48.7 (SS)
+stepping   ``sdd_engine`` alone                22,461    +6,369.0 (SS)  +21.8 (FF)
 stepping   ``sdd_top``, partitions as models   12,417    +5,174.9 (SS)  +12.6 (FF)
 ========== =================================== ========= ============== ============
 
 The endpoints are the scan enables of 22,424 scan flops and the test
 enables of 37 clock gates in a partition, and 12,382 and 35 at the top.
-Hold is missed at one scan flop in each partition, on the port's own net,
-and these stand as misses of the shift budget: ``u_control.tag_seq[15]``
-(base) and ``u_config.cfg_q[40]`` (stepping), each clocked 42 to 51 ps
-after the register that the budget counts from. Sign-off also finds the
-port wired to that flop with no buffer between. The layout flow never
-repaired these paths, because it repairs hold in functional mode, where
-``scan_en`` is held at 0, and the partition is not laid out again in
-release 1.1. Flat, the top's buffer tree delays ``scan_en`` so that every
+In the released partitions the port met one scan flop directly,
+``u_control.tag_seq[15]`` (base) and ``u_config.cfg_q[40]`` (stepping),
+each clocked 42 to 51 ps after the register that the budget counts from,
+and its scan enable missed hold by 46.0 and 48.7 ps at SS (run
+``scan-enable-1.0``): the layout flow repairs hold in functional mode, where
+``scan_en`` is held at 0. Release 1.1's ECO on each partition puts a buffer
+at the port in front of that flop and the inverters of the tree that shared
+the port's net, and three buffers in front of the flop's scan enable (the
+stepping's also one each in front of ``u_config.forward_triple[44]`` and
+``[46]``); that pin now holds by +25.4 ps (base) and +31.0 ps (stepping) at FF, and the
+partition's worst is the table's. The top sees the ECO'd partitions through
+their own timing views. Flat, the top's buffer tree delays ``scan_en`` so that every
 partition endpoint holds by at least 306 ps (measured on the release 1.0
 tops). At the stepping's top, ``u_distributor.g_stage[3].word_q[5]``, one
 buffer from the port, missed by 12.9 ps, and the ECO puts two buffers in
@@ -346,9 +351,9 @@ ran, and a STATUS read captured at any later edge was right. With release
 1.0, software can avoid it by not taking STATUS from a read captured at
 R0+2, for example by reading it again.
 
-The figures below are the flow's counts of runs ``eco-base-13`` and
-``eco-step-13``, which sign-off's frozen check confirms
-(``signoff-top-eco-5``, ``signoff-top-stepping-eco-4``). Of the new cones' 633 gates, those that the repairs did
+The figures below are the flow's counts of runs ``eco-base-14`` and
+``eco-step-14``, timed with the ECO'd partitions, which sign-off's frozen
+check confirms (``signoff-top-eco-6``, ``signoff-top-stepping-eco-5``). Of the new cones' 633 gates, those that the repairs did
 not rebuild are the gates added.
 
 =============================== ========================== ==========================
@@ -361,22 +366,26 @@ registers whose logic changed   167: the five counters,    the same
                                 last toggle seen, and
                                 STATUS's synchronizer
 gates added (new cones)         621                        617
-buffers and rebuilt gates added 533                        367, two of them buffers
+buffers and rebuilt gates added 560                        367, two of them buffers
 by the repairs                                             for scan-enable hold in
                                                            shift
 gates removed (released cones)  723                        669
 released cells moved or resized none                       none
-nets routed again               2,377                      2,182
+nets routed again               2,408                      2,182
 ports, pins, outline, clock     unchanged                  unchanged
 tree, scan chains
 =============================== ========================== ==========================
 
 The views that change are the top's GDS, routed netlist, SPEF, and its
 LEF and timing models, which ``make handoff`` now writes from the ECO'd
-layouts, and the constraints of both levels, which are now written from the
-routed layouts (see Revisions above). The top's pins and the
-partition's layout and views are those of release 1.0. No register was
-added, so the scan chains keep their lengths and order.
+layouts, the partition's GDS, routed netlist, SPEF and timing models, which
+it writes from the ECO'd partition (four buffers more on the scan enable
+in the base and six in the stepping, 5 and 8 nets routed again, nothing
+else moved), and the constraints of both
+levels, which are now written from the routed layouts (see Revisions
+above). The pins of both levels and the partition's LEF are those of
+release 1.0. No register was added, so the scan chains keep their lengths
+and order.
 
 Standing misses
 ---------------
@@ -384,15 +393,13 @@ Standing misses
 These misses are open in release 1.0 (commit fe8b707). The figures come
 from its ``make signoff`` run (``signoff-engine-5``, ``signoff-top-9``,
 ``signoff-engine-stepping-3`` and ``signoff-top-stepping-2``). The working
-build of release 1.1 keeps them and adds the partitions' scan-enable hold
-in shift (see Port budgets), for which sign-off fails each engine: slack, with
-``scan_en`` hold at -45.2 ps (base) and -48.0 ps (stepping) at SS, and
-electrical, whose ``port_buffers`` item finds the port wired to that flop
-with no buffer (``signoff-engine-7``, ``signoff-engine-stepping-5``).
-Functional timing still meets (setup +20.7 and +11.1 ps, hold +8.4 and
-+8.2 ps).
-Each ECO'd top therefore fails sign-off's levels check
-(``signoff-top-eco-5``, ``signoff-top-stepping-eco-4``), and the ir row stays open on its ``tool:`` reason.
+build of release 1.1 keeps them. The partitions' scan-enable hold in shift
+(see Port budgets), which failed the released engines at sign-off, is
+mended by the partitions' ECO: both ECO'd engines are SIGNOFF PASS
+(``signoff-engine-eco-1``, ``signoff-engine-stepping-eco-1``), and the
+stepping's ECO'd top is SIGNOFF OPEN with only the ir row open
+(``signoff-top-stepping-eco-5``). The base's ECO'd top was judged on every
+check but drc, with only the ir row open (``signoff-top-eco-6``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

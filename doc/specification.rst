@@ -815,11 +815,12 @@ Release 1.1 makes the five counters saturate (see Data flow), sets the
 ID register's revision field to 2 (the interface specification), keeps
 the configuration copy's toggle synchronizer out of the main reset, and
 keeps STATUS's synchronizer out of the register reset (see Resets and
-crossings). The
-engines, the pins, the outline, the clock tree and every other cell of the
-released layouts stay as they are. The change is made as a functional ECO
-on the routed top of each revision, because both revisions were released
-from the frozen RTL. The released RTL, testbench and scripts are not
+crossings), and buffers the partition's scan enable so that it meets hold
+in scan shift (see The partition's scan enable below). The pins, the
+outline, the clock tree and every other cell of the released layouts stay
+as they are. The change is made as a functional ECO on the routed top of
+each revision, because both revisions were released from the frozen RTL,
+and as a buffer ECO on each revision's routed engine. The released RTL, testbench and scripts are not
 edited, so make still rebuilds the release 1.0 databases exactly. The RTL
 and testbench changes are ``eco/counters_saturate.patch``,
 ``eco/config_reload.patch`` and ``eco/status_sync.patch``, which make
@@ -960,9 +961,42 @@ and puts a ``BUFx2`` in front of each, one round at a time, with every
 placed cell held. The stepping took two rounds (-13.2 to +2.1 ps, then
 +12.6 ps at FF in the shift timing of the final layout, run
 ``scan-enable-eco-3``), and the base needed none. A
-general hold repair in that step put 167 buffers in for the one pin. The
-engines' own scan-enable pins are inside the partition, which this release
-does not touch (see the integration notes' standing misses).
+general hold repair in that step put 167 buffers in for the one pin.
+
+The partition's scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each released engine the port ``scan_en`` met one scan flop directly,
+besides the inverters and buffers of its tree: ``u_control.tag_seq[15]`` in
+the base, ``u_config.cfg_q[40]`` in the stepping. The placement buffers
+every input port except those that a mode holds by case analysis, and the functional
+constraints hold ``scan_en`` at 0; the flow repairs hold in functional mode
+only. That flop's scan enable therefore missed hold in shift, by 45.2 ps
+(base) and 48.0 ps (stepping) at SS, and sign-off found the port wired to it
+with no buffer.
+
+Release 1.1 mends this by an ECO on each revision's routed engine
+(``make eco-gds-engine``, ``flow/common/shift_hold_repair.tcl``), with every
+placed cell locked. The loads of the port's net that are not buffers move
+behind one ``BUFx2`` at the port, and each scan-enable pin with less than
+10 ps of hold slack in shift gets buffers in front of it, one for each
+15 ps of its miss, the port buffer counting as one, and the split nets are
+routed again, in rounds until no pin misses. The base took one round: the
+port buffer and three hold buffers (4 cells added, 5 nets routed again).
+The stepping took two: the same in the first, then one buffer each in
+front of ``u_config.forward_triple[44]`` and ``[46]``, which then held by
+6.9 ps (6 cells, 8 nets). The scan enable of the flop that missed then holds by +70.8
+and +96.3 ps at SS and +25.4 and +31.0 ps at FF (base and stepping, run
+``scan-enable-engine-eco-1``). Each ECO'd engine is signed off with a
+``[frozen]`` table against its released layout that keeps the ports, pins,
+pin order, outline, placement and clock tree
+(``signoff/sdd_engine_eco.toml``, ``signoff/sdd_engine_stepping_eco.toml``).
+
+The ECO'd engine's LEF equals the released one, but its timing views differ
+slightly in every table, and the top's synthesis reads them, so the
+released top is still built against the released views and rebuilds
+exactly. The ECO'd top is repaired, timed, merged and handed off with the
+ECO'd engine's views and GDS (``runs/release_1_1_scan_enable.rst``).
 
 ECO targets
 ~~~~~~~~~~~
@@ -1000,4 +1034,10 @@ the rest buffers and rebuilt gates) and routed 2,377 and 2,182 nets again.
 ``nets_rerouted`` at 4,500 and 6,100. These two goals were set from the
 first runs of the counters' change, about a tenth over them, rather than
 derived beforehand. Both revisions meet all eight goals (sign-off runs
-``signoff-top-eco-5`` and ``signoff-top-stepping-eco-4``).
+``signoff-top-eco-5`` and ``signoff-top-stepping-eco-4``). Timed with the
+ECO'd partitions' views (runs ``eco-base-14`` and ``eco-step-14``; see The
+partition's scan enable), the base's repairs put in 27 cells more: 1,181
+cells added (621 copied gates) and 2,408 nets routed again, while the
+stepping's are unchanged. Both still meet all eight goals
+(``signoff-top-eco-6``, every check but drc, and
+``signoff-top-stepping-eco-5``).

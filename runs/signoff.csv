@@ -13,6 +13,20 @@ sdd_engine,setup_slack_ns,0.020714
 sdd_engine,synth_cells,85594
 sdd_engine,timed_endpoints,116721
 sdd_engine,wire_length_um,840208
+sdd_engine_eco,bench_codewords_per_kcycle,1312.5
+sdd_engine_eco,bench_latency_cycles,88
+sdd_engine_eco,cell_area_um2,16816
+sdd_engine_eco,core_area_um2,47508.2
+sdd_engine_eco,die_area_um2,48358.3
+sdd_engine_eco,excepted_endpoints,0
+sdd_engine_eco,exceptions,1
+sdd_engine_eco,hold_slack_ns,0.008355
+sdd_engine_eco,period_ns,0.74
+sdd_engine_eco,power_mw,201.758
+sdd_engine_eco,setup_slack_ns,0.020714
+sdd_engine_eco,synth_cells,85594
+sdd_engine_eco,timed_endpoints,116721
+sdd_engine_eco,wire_length_um,840215
 sdd_engine_stepping,bench_codewords_per_kcycle,1312.5
 sdd_engine_stepping,bench_latency_cycles,88
 sdd_engine_stepping,cell_area_um2,16522.2
@@ -27,6 +41,20 @@ sdd_engine_stepping,setup_slack_ns,0.011073
 sdd_engine_stepping,synth_cells,85594
 sdd_engine_stepping,timed_endpoints,116721
 sdd_engine_stepping,wire_length_um,855413
+sdd_engine_stepping_eco,bench_codewords_per_kcycle,1312.5
+sdd_engine_stepping_eco,bench_latency_cycles,88
+sdd_engine_stepping_eco,cell_area_um2,16522.6
+sdd_engine_stepping_eco,core_area_um2,44267.1
+sdd_engine_stepping_eco,die_area_um2,45105.9
+sdd_engine_stepping_eco,excepted_endpoints,0
+sdd_engine_stepping_eco,exceptions,1
+sdd_engine_stepping_eco,hold_slack_ns,0.008161
+sdd_engine_stepping_eco,period_ns,0.74
+sdd_engine_stepping_eco,power_mw,200.374
+sdd_engine_stepping_eco,setup_slack_ns,0.011073
+sdd_engine_stepping_eco,synth_cells,85594
+sdd_engine_stepping_eco,timed_endpoints,116721
+sdd_engine_stepping_eco,wire_length_um,855438
 sdd_top,bench_codewords_per_kcycle,1312.5
 sdd_top,bench_latency_cycles,88
 sdd_top,cell_area_um2,9299.58

@@ -32,13 +32,17 @@ a write whose register change falls in the reset's last cycle reaches the
 engines (release 1.0 lost it), and keeps STATUS's synchronizer out of the
 register reset, so that a STATUS read captured in the first cycle after a
 register reset shows the main domain's state (release 1.0 showed it in
-reset). These are a functional ECO on both revisions' release 1.0 tops; the
-engines are the released ones (the specification's section on release 1.1,
+reset). These are a functional ECO on both revisions' release 1.0 tops. The
+engines get an ECO of their own on their release 1.0 layouts: a buffer
+between the `scan_en` port and the scan flop that it met directly, and
+buffers in front of that flop's scan enable, so that it meets hold in scan
+shift (the specification's section on release 1.1,
 the run records `runs/release_1_1_eco.rst`, `runs/release_1_1_reload.rst`,
-`runs/release_1_1_status.rst` and `runs/release_1_1_goals.rst`, and `eco/`;
+`runs/release_1_1_status.rst`, `runs/release_1_1_goals.rst` and
+`runs/release_1_1_scan_enable.rst`, and `eco/`;
 the picture
-`doc/images/sdd_top_eco_routed.png` shows the 1,154 cells that the ECO adds
-to the base's top, of run `eco-base-13`). The scan-shift constraints time
+`doc/images/sdd_top_eco_routed.png` shows the 1,181 cells that the ECO adds
+to the base's top, of run `eco-base-14`). The scan-shift constraints time
 `scan_en` within the shift budget at both levels, and the hand-off
 constraints are written from the routed layouts so that a standard timer
 reads them. A release is the commit whose clean `make signoff` gives the
@@ -47,13 +51,14 @@ this commit:
 
 - Both ECO'd tops route with no violation and meet timing on the flow's
   extraction: base +13.4 ps setup (a released path; the counters +26.6 ps)
-  and +10.2 ps hold (`eco-base-13`), stepping +17.3 and +9.7 ps
-  (`eco-step-13`). No released cell moved or changed size, both ECO'd
+  and +10.2 ps hold (`eco-base-14`), stepping +17.3 and +9.7 ps
+  (`eco-step-14`), timed with the ECO'd engines. No released cell moved or changed size, both ECO'd
   netlists pass the screen (167 of 167 registers) and are proved equivalent
   to the patched RTL. The ECO's repairs change only the new gates and the
-  nets of the paths into them; the ECO adds 1,154 cells and routes 2,377
-  nets again in the base, 984 and 2,182 in the stepping
-  (`runs/release_1_1_goals.rst`). The counters' sum is a carry select on
+  nets of the paths into them; the ECO adds 1,181 cells and routes 2,408
+  nets again in the base (`signoff-top-eco-6`; 1,154 and 2,377 with the
+  released engine's views, `runs/release_1_1_goals.rst`), 984 and 2,182 in
+  the stepping (`signoff-top-stepping-eco-5`). The counters' sum is a carry select on
   the step's low bits (`runs/release_1_1_status.rst`).
 - The main testbench's STATUS read held through a minimum register reset
   and captured at R0+2 passes on the patched RTL (`+test=reg_reset`, twelve
@@ -63,34 +68,39 @@ this commit:
   step after the reset's last edge, on the RTL without its mend (`make
   eco-reload-demo`). The counter-limit testbench passes on the patched RTL
   and netlists, and the four-state reset check on the patched RTL.
-- `scan_en` in shift: the tops meet hold (+41.7 ps base, +12.6 ps
-  stepping after two buffers that the ECO adds) and flat timing meets
-  everywhere (+8.3 and +8.2 ps hold in shift). **Each engine misses hold at
-  one scan-enable pin that sits on the port's own net: -46.0 ps (base,
-  `u_control.tag_seq[15]`) and -48.7 ps (stepping, `u_config.cfg_q[40]`)
-  at SS.** The released partition is not laid out again in this release,
-  so these stay misses until its next layout puts a buffer there.
+- `scan_en` in shift: the ECO'd engines meet hold at every scan enable,
+  +25.4 ps (base) and +21.8 ps (stepping) at FF at the worst; the flop that
+  missed in release 1.0 (`u_control.tag_seq[15]`, -46.0 ps at SS, and
+  `u_config.cfg_q[40]`, -48.7 ps) now holds by +70.8 and +96.3 ps at SS
+  (`scan-enable-engine-eco-1`). The ECO added 4 cells to the base's engine
+  and 6 to the stepping's, nothing moved (`runs/release_1_1_scan_enable.rst`).
+  The tops met hold in `scan-enable-eco-3`, before this change (+41.7 ps
+  base, +12.6 ps stepping after two buffers that the top's ECO adds, which
+  its shift step again put in), and flat timing of the ECO'd levels meets
+  everywhere (+8.3 and +8.2 ps hold in shift at FF, `own-base-31`,
+  `own-step-31`).
 - The own scripts pass on both ECO'd layouts: flat timing, scan shift,
   targets, slack, partitions' feed, walls, the counter limits on the routed
   netlists and the patched reset check.
-- Sign-off, on the working build: **both engines are SIGNOFF FAIL**
-  (`signoff-engine-7`, 26 passed; `signoff-engine-stepping-5`, 27 passed),
-  on slack (`scan_en` hold in shift -45.2 ps and -48.0 ps at SS, one pin
-  each) and electrical (`port_buffers`: the port meets that flop with no
-  buffer). Functional timing still meets (setup +20.7 and +11.1 ps, hold
-  +8.4 and +8.2 ps). Because an engine fails, each ECO'd top fails sign-off's
-  levels check, and fails only that. The base's ECO'd top
-  (`signoff-top-eco-5`) is **SIGNOFF FAIL**, 28 passed: levels failed, and ir is
-  open on its `tool:` row (5.34% and 5.55% at the partitions' single nodes,
-  as before); goals 8 of 8 (1,154 cells added against 1,800, 2,377 nets
-  routed again against 4,500), frozen 7 of 7, setup +13.6 ps, hold
-  +10.2 ps, mutants 27 of 30 and 18 of 20, lvs and drc passed. The
-  stepping's (`signoff-top-stepping-eco-4`) is **SIGNOFF FAIL** the same
-  way, 28 passed: levels failed, ir open (5.67% and 5.92%); goals 8 of 8
-  (984 cells added against 2,350, 2,182 nets routed again against
-  6,100), frozen 7 of 7, setup +17.6 ps, hold +9.7 ps, mutants 27 of 30
-  and 18 of 20, lvs and drc passed. The own partition-drop check reads 0.82%
-  and 0.79% (VSS) on the ECO'd tops.
+- Sign-off, on the working build: **both ECO'd engines are SIGNOFF PASS**
+  (`signoff-engine-eco-1` and `signoff-engine-stepping-eco-1`, 29 checks
+  each, frozen against the released layouts included): electrical and
+  slack pass, with hold in shift +21.7 and +24.9 ps at SS and +8.4 and
+  +8.2 ps at FF, setup +20.7 and +11.1 ps. The base's ECO'd top
+  (`signoff-top-eco-6`) was run with every check but drc: **SIGNOFF
+  PARTIAL**, 28 passed, levels passed, ir open on its `tool:` row (5.34% and
+  5.55% at the partitions' single nodes, as before); goals 8 of 8 (1,181
+  cells added against 1,800, 2,408 nets routed again against 4,500), frozen
+  7 of 7, setup +13.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, lvs
+  passed. **Its drc was not run on this layout**: three whole runs were
+  killed for memory beside other runs, and a fourth would not have ended
+  in time. The stepping's ECO'd top
+  (`signoff-top-stepping-eco-5`, a whole run) is **SIGNOFF OPEN**, 29
+  passed: levels and drc (533 windows) passed, and only ir is open on its
+  `tool:` row (5.67% and 5.92%); goals 8 of 8 (984 cells added against
+  2,350, 2,182 nets routed again against 6,100), frozen 7 of 7, setup
+  +17.6 ps, hold +9.7 ps, mutants 27 of 30 and 18 of 20. The own partition-drop check, with each ECO'd
+  engine's own power, reads 0.82% and 0.79% (VSS) on the ECO'd tops.
 
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
@@ -142,9 +152,9 @@ ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
 the late one (`tools/README.rst`); CI, which builds both levels and the
-base's ECO from the RTL, took 102 minutes (6,119 s) on the clean checkout of
-3aa6bca (every step passed), against an aim of 30; its time on this commit
-was not measured. Flat timing's +1.8 ps inside a partition was
+base's ECOs from the RTL, took 90 minutes (5,377 s) on the clean checkout of
+9bf739e (every step passed), against an aim of 30; this commit adds the
+engine's ECO and its checks to it, and its time here was not measured. Flat timing's +1.8 ps inside a partition was
 the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
 the released base (`runs/flat_timing_partition.rst`).
 
@@ -158,9 +168,9 @@ the frozen RTL.
 | --- | --- | --- | --- | --- | --- |
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
-| Engine sign-off, release 1.1 working build (shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; slack (`scan_en` hold in shift -45.2 ps at SS) and electrical (`scan_en` unbuffered at that flop) | **SIGNOFF FAIL**: 27 passed; slack (-48.0 ps at SS) and electrical, the same way | `signoff-engine-7`, `signoff-engine-stepping-5` | d8acec1, working build |
-| ECO'd top sign-off, release 1.1 working build | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed; levels failed (the engine fails), ir open (`tool:` row); goals 8 of 8 (1,154 cells added, 2,377 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF FAIL**: 28 passed; levels failed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-5`, `signoff-top-stepping-eco-4` | 155aa9a, working build |
-| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | top +41.7 ps (FF); engine **-46.0 ps** (SS) at `u_control.tag_seq[15]`, on the port's net; flat timing met (+8.3 ps, the mode's worst) | top +12.6 ps after the ECO's two buffers; engine **-48.7 ps** at `u_config.cfg_q[40]`; flat met (+8.2 ps) | `scan-enable-eco-3`, `scan-enable-1.0`, `eco-flat-base-13`, `eco-flat-step-13` | 155aa9a, working build |
+| Engine sign-off, release 1.1 working build (the scan enable's ECO; shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, frozen included: 4 cells added, none moved); setup +20.7 ps, hold +8.4 ps, both modes | **SIGNOFF PASS** (29 checks; 6 cells added, none moved); setup +11.1 ps, hold +8.2 ps | `signoff-engine-eco-1`, `signoff-engine-stepping-eco-1` | 28433f1, working build |
+| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF PARTIAL** (every check but drc, which was not run on this layout): 28 passed, levels passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-6`, `signoff-top-stepping-eco-5` | 28433f1, working build |
+| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF), +70.8 ps (SS) at `u_control.tag_seq[15]` (-46.0 ps at SS before its ECO); top +41.7 ps (FF, before the engine's ECO); flat timing met (+8.3 ps, the mode's worst) | engine +21.8 ps (FF); `u_config.cfg_q[40]` +96.3 ps (SS, -48.7 ps before); top +12.6 ps after the top ECO's two buffers; flat met (+8.2 ps) | `scan-enable-engine-eco-1`, `scan-enable-eco-3`, `scan-enable-1.0`, `own-base-31`, `own-step-31` | 28433f1 (engine, flat), 155aa9a (top), working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-5` (bench) | fe8b707 |
@@ -197,12 +207,13 @@ and Python 3.11. `make help` lists the targets. The main ones:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels; then the base's release 1.1 ECO through routing with its slack check, screen and equivalence, the counter-limit testbench and its demonstrations, the reset-end write and STATUS demonstrations, the reset check and sign-off's lock, design and bench checks on the patched RTL |
-| `make signoff` | release 1.1: both revisions side by side to GDS with the ECO laid in, each engine's full sign-off run and then its ECO'd top's (`--record`, one sign-off run at a time), the project's own scripts on the ECO'd layouts and the pin comparison; every step runs, and the target fails if any did. `make signoff-top` still signs off a released top |
+| `make ci` | the test command: model and script tests, the engine's unit test, both levels through routing with the slack, target, scan-shift and early checks, equivalence of both routed netlists, flat timing, the testbench and the reset check in the four-state simulator, and sign-off's lock, design, bench, mutant and coverage checks at both levels; then the base engine's release 1.1 ECO with its slack check, equivalence and scan shift, and the base top's release 1.1 ECO through routing with its slack check, screen and equivalence, the counter-limit testbench and its demonstrations, the reset-end write and STATUS demonstrations, the reset check and sign-off's lock, design and bench checks on the patched RTL |
+| `make signoff` | release 1.1: both revisions side by side to GDS with the ECOs laid in (the engine's scan enable, the top's functional change), each ECO'd engine's full sign-off run and then its ECO'd top's (`--record`, one sign-off run at a time), the project's own scripts on the ECO'd layouts and the pin comparison; every step runs, and the target fails if any did. `make signoff-top` still signs off a released top |
 | `make REVISION=stepping TARGET` | any layout target for the stepping, built in `build/stepping/` from the base's synthesized netlists |
 | `make handoff` | both revisions' release 1.1 views for the chip team (GDS, netlists, SDCs for each mode and corner written from the routed layouts and checked by OpenSTA alone, LEF, Liberty at SS, TT and FF, SPEF, pin comparison) in `build/handoff/`; the top's from the ECO'd layout |
 | `make pins-compare` | the stepping's pins against the base's at both levels (`scripts/compare_pins.py`) |
-| `make eco-gds-top` | release 1.1: the ECO (counters, configuration reload, STATUS's synchronizer) laid into the revision's release 1.0 top, through routing, repair, the scan-enable hold step in shift, extraction and GDS (`eco/eco.mk`, in `build/.../sdd_top/eco/`) |
+| `make eco-gds-top` | release 1.1: the ECO (counters, configuration reload, STATUS's synchronizer) laid into the revision's release 1.0 top, through routing, repair, the scan-enable hold step in shift, extraction and GDS (`eco/eco.mk`, in `build/.../sdd_top/eco/`), timed and merged with the ECO'd engine |
+| `make eco-gds-engine` | release 1.1: the scan enable's ECO on the revision's release 1.0 engine: a buffer at the port in front of the loads that are not buffers, hold buffers in shift, extraction, views (`make eco-abstract-engine`) and GDS (`flow/engine/engine.mk`, in `build/.../sdd_engine/eco/`) |
 | `make final-engine`, `make final-top` | synthesis and layout through routing, the timing ECO and extraction |
 | `make gds-engine`, `make gds-top` | the GDS of a level |
 | `make abstract-engine` | the routed engine's LEF and its Liberty views for SS, FF and TT, one corner a session |
@@ -224,11 +235,11 @@ engine's own output ports at TT (`runs/signoff_third.rst`).
 | Check | Command | What it holds |
 | --- | --- | --- |
 | Targets | `make check-engine`, `make check-top` | utilization, keep-outs, pin sides and heights, macro columns and orientations, channel widths, routing layers, SLVT share, scan flops and chains (`scripts/check_targets.py`, tested by `tests/test_check_targets.py`) |
-| Routed slack | `make slack-engine`, `make slack-top` | no negative setup or hold slack that `signoff/pending` does not list (`scripts/check_slack.py`, `tests/test_check_slack.py`) |
+| Routed slack | `make slack-engine`, `make slack-top`, `make eco-slack-engine`, `make eco-slack-top` | no negative setup or hold slack that `signoff/pending` does not list (`scripts/check_slack.py`, `tests/test_check_slack.py`) |
 | Flat timing | `make flat-timing` | both levels' netlists and parasitics together at SS and FF in func and shift, and the clock arrival at each level's port registers and at the partitions' pins (`flow/common/flat_timing.tcl`, `scripts/check_flat_timing.py`, `tests/test_check_flat_timing.py`) |
 | Scan shift | `make scan-shift-engine`, `make scan-shift-top` | a pattern through every chain of the routed netlists; a swapped or cut chain fails (`tests/scan/`) |
 | Reset, four states | `make xcheck` | no control output unknown after reset (`tests/xcheck/`) |
-| Equivalence | `make equivalence-engine`, `make equivalence-top` | the routed netlists against the RTL |
+| Equivalence | `make equivalence-engine`, `make equivalence-top`, `make eco-equivalence-engine` | the routed netlists against the RTL (the ECO'd engine's too) |
 | Stepping targets and pins | `make check-stepping`, `make pins-compare` | the stepping's utilization (66 +- 1) and other targets; west, south and east pins kept in name, layer and shape, north pins in order (`scripts/compare_pins.py`, `tests/test_compare_pins.py`; a moved pin fails) |
 | Reorder memories' walls | `make macro-walls-top` | the block's own M4 at the kit's fakeram_256x128 pin walls: nothing over the macro away from its pins and bars, nothing beside a bar's end (`scripts/check_macro_walls.py`, `tests/test_check_macro_walls.py`); stands in for sign-off's drc at the 134 pin and bar pairs of the kit's own abstract (`signoff/pending`) |
 | Partitions' supply feed | `make partition-feed-top` | a via wherever a top-level M7 strap crosses a partition's M6 supply pin (`scripts/check_partition_feed.py`, `tests/test_check_partition_feed.py`); stands in for the feed where sign-off's ir check takes each partition as one node (`signoff/pending`) |

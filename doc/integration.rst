@@ -398,8 +398,9 @@ build of release 1.1 keeps them. The partitions' scan-enable hold in shift
 mended by the partitions' ECO: both ECO'd engines are SIGNOFF PASS
 (``signoff-engine-eco-1``, ``signoff-engine-stepping-eco-1``), and the
 stepping's ECO'd top is SIGNOFF OPEN with only the ir row open
-(``signoff-top-stepping-eco-5``). The base's ECO'd top was judged on every
-check but drc, with only the ir row open (``signoff-top-eco-6``).
+(``signoff-top-stepping-eco-5``). The base's ECO'd top was judged in two
+partial runs, every check but drc and then drc alone, with only the ir row
+open (``signoff-top-eco-6``, ``signoff-top-eco-6-drc``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

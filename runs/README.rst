@@ -149,6 +149,7 @@ own-step-31                   28433f1        own checks   +17.3    0        +8.2
 signoff-engine-eco-1          28433f1        sign-off     +20.7    0        +8.4         --       0          29,360 (61.8%)  85,594 synth   release_1_1_scan_enable
 signoff-engine-stepping-eco-1 28433f1        sign-off     +11.1    0        +8.2         --       0          29,060 (65.6%)  85,594 synth   release_1_1_scan_enable
 signoff-top-eco-6             28433f1        sign-off     +13.6    0        +10.2        --       not run    212,179 (77%)   39,437 synth   release_1_1_scan_enable
+signoff-top-eco-6-drc         28433f1        sign-off     --       --       --           --       0          --              --             release_1_1_scan_enable
 signoff-top-stepping-eco-5    28433f1        sign-off     +17.6    0        +9.7         --       0          199,273 (77%)   39,437 synth   release_1_1_scan_enable
 ============================= ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
@@ -246,4 +247,4 @@ at a time (its hold is the stepping's worst at FF; the base's is +25.4 ps),
 ``eco-base-14`` and ``eco-step-14`` are the tops' ECO timed with the ECO'd
 engines, and ``own-`` rows are the project's own checks on both ECO'd levels
 (their slack is flat timing's). ``signoff-top-eco-6`` ran every check but
-drc (``--only``, SIGNOFF PARTIAL).
+drc and ``signoff-top-eco-6-drc`` drc alone (``--only``, SIGNOFF PARTIAL each).

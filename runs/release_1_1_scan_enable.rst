@@ -132,8 +132,10 @@ at the partitions' single nodes). Goals 8 of 8, frozen 7 of 7, setup
 ``runs/excerpts/signoff-top-eco-6.txt``). Three whole runs of the base's
 top were killed for memory (the machine's 47 GB) beside the engines'
 sign-off, the own checks, scratch timing and the stepping's top run; the
-partial run was made at four cores beside the stepping's drc.
-The base's drc was not run on this layout.
+partial run was made at four cores beside the stepping's drc. Its drc then
+ran alone (``signoff-top-eco-6-drc``, ``--only drc``, ``-j 12``, its own
+``--out``): passed on 563 windows, with nothing failing under the M4.S.2
+row (excerpt ``runs/excerpts/signoff-top-eco-6-drc.txt``). No whole run of the base's ECO'd top was made.
 
 The own partition-drop check, with each ECO'd engine's own power from its
 sign-off run, reads 0.82% (base) and 0.79% (stepping) on VSS. ``make handoff``
@@ -154,8 +156,8 @@ Misses and weaknesses
 - The placement script is unchanged, so a new layout of the engine from
   scratch would again leave loads on the port's net; the ECO mends the
   released layouts only.
-- The base's ECO'd top has no whole sign-off run with this change (see
-  above).
+- The base's ECO'd top has no whole sign-off run with this change, only
+  the two partial runs above.
 - The sign-off runs come from the working build, not from a clean
   ``make signoff``.
 - The hold figures per flop come from a scratch timing script, not from a

@@ -92,9 +92,10 @@ this commit:
   5.55% at the partitions' single nodes, as before); goals 8 of 8 (1,181
   cells added against 1,800, 2,408 nets routed again against 4,500), frozen
   7 of 7, setup +13.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, lvs
-  passed. **Its drc was not run on this layout**: three whole runs were
-  killed for memory beside other runs, and a fourth would not have ended
-  in time. The stepping's ECO'd top
+  passed; three whole runs were killed for memory beside other runs. Its
+  drc ran on its own afterwards (`signoff-top-eco-6-drc`, `--only drc`):
+  passed on 563 windows. So every check passed or is open on its `tool:`
+  row, over two partial runs; no whole run was made. The stepping's ECO'd top
   (`signoff-top-stepping-eco-5`, a whole run) is **SIGNOFF OPEN**, 29
   passed: levels and drc (533 windows) passed, and only ir is open on its
   `tool:` row (5.67% and 5.92%); goals 8 of 8 (984 cells added against
@@ -169,7 +170,7 @@ the frozen RTL.
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
 | Engine sign-off, release 1.1 working build (the scan enable's ECO; shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, frozen included: 4 cells added, none moved); setup +20.7 ps, hold +8.4 ps, both modes | **SIGNOFF PASS** (29 checks; 6 cells added, none moved); setup +11.1 ps, hold +8.2 ps | `signoff-engine-eco-1`, `signoff-engine-stepping-eco-1` | 28433f1, working build |
-| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF PARTIAL** (every check but drc, which was not run on this layout): 28 passed, levels passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-6`, `signoff-top-stepping-eco-5` | 28433f1, working build |
+| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF PARTIAL** twice (every check but drc, then drc alone, passed on 563 windows): 28 and 1 passed, levels passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-6`, `signoff-top-eco-6-drc`, `signoff-top-stepping-eco-5` | 28433f1, working build |
 | `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF), +70.8 ps (SS) at `u_control.tag_seq[15]` (-46.0 ps at SS before its ECO); top +41.7 ps (FF, before the engine's ECO); flat timing met (+8.3 ps, the mode's worst) | engine +21.8 ps (FF); `u_config.cfg_q[40]` +96.3 ps (SS, -48.7 ps before); top +12.6 ps after the top ECO's two buffers; flat met (+8.2 ps) | `scan-enable-engine-eco-1`, `scan-enable-eco-3`, `scan-enable-1.0`, `own-base-31`, `own-step-31` | 28433f1 (engine, flat), 155aa9a (top), working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |

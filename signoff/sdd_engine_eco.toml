@@ -16,6 +16,30 @@ start = "build/sdd_engine/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO adds buffers on the scan enable's net alone, in free sites, and routes the nets that they split again (the specification's plan of release 1.1)"
 
+# The ECO's own targets (the specification's plan of release 1.1, ECO targets): no released
+# cell moves, changes size or goes; one port buffer, the hold buffers of the pin that missed,
+# and one buffer for each pin that held by less than one step above the margin; each buffer
+# routes at most the net that it splits and its own again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "nets_rerouted"
+max = 45
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/sim/fakeram7_64x256.sv"]

@@ -147,45 +147,56 @@ at 0, so they carry no check at that pin, and the paths from the block's
 port into the partitions' flops are timed only flat, with the netlists and
 parasitics of both levels.
 
-The paths from ``scan_en`` were timed by a timing session with the shift
-constraints, one level, revision and corner (SS, TT and FF) at a time, on
-each level's extracted parasitics: the ECO'd partitions of release 1.1 (run
-``scan-enable-engine-eco-1``), and the ECO'd tops as they stood before the
-partitions' ECO (run ``scan-enable-eco-3``). The
-table gives the worst slack over the three corners, with its corner. Every
-endpoint in the port's fan-out is timed, except the four partition pins at
-the top, where the timing models have no check. Flat timing of the ECO'd
-tops with the partitions (runs ``eco-flat-base-13`` and ``eco-flat-step-13``)
-times every endpoint and meets hold in shift by at least +8.3 and +8.2 ps
-at FF, the scan-enable paths included.
+The paths from ``scan_en`` were timed on the release 1.1 layouts by a
+timing session with the shift constraints, one revision and corner at a
+time, on each level's extracted parasitics: the ECO'd partition alone (run
+``scan-enable-engine-eco-1``, SS, TT and FF), the ECO'd top with the ECO'd
+partitions as timing models (run ``scan-enable-eco-4``, SS, TT and FF), and
+both levels flat, with the routed netlists and parasitics of both (run
+``scan-enable-flat-1``, SS and FF). The table gives the worst slack over
+those corners, with its corner. Every endpoint in the port's fan-out is
+timed. With the partitions as models, the four partition pins at the top
+carry no check, since the models are written from the functional
+constraints; the flat rows time the paths through them to every partition
+endpoint. Sign-off's slack check times every endpoint in shift, the
+scan-enable paths among them, and its worst hold in shift is a scan chain's
+path: +10.2 ps (base, ``signoff-top-eco-7``) and +9.7 ps (stepping,
+``signoff-top-stepping-eco-5``) at the tops, and +8.4 and +8.2 ps in the
+partitions (``signoff-engine-eco-2``, ``signoff-engine-stepping-eco-2``), all at
+FF.
 
 ========== =================================== ========= ============== ============
 revision   timing                              endpoints setup (ps)     hold (ps)
 ========== =================================== ========= ============== ============
 base       ``sdd_engine`` alone                22,461    +6,283.2 (SS)  +25.4 (FF)
-base       ``sdd_top``, partitions as models   12,417    +5,419.2 (SS)  +41.7 (FF)
+base       ``sdd_top``, partitions as models   12,417    +5,417.7 (SS)  +41.8 (FF)
+base       flat, the top's endpoints           12,417    --             +42.1 (FF)
+base       flat, the partitions' endpoints     89,844    --             +365.6 (FF)
+base       flat, all endpoints                 102,261   +4,982.3 (SS)  --
 stepping   ``sdd_engine`` alone                22,461    +6,369.0 (SS)  +21.8 (FF)
-stepping   ``sdd_top``, partitions as models   12,417    +5,174.9 (SS)  +12.6 (FF)
+stepping   ``sdd_top``, partitions as models   12,417    +5,175.4 (SS)  +13.1 (FF)
+stepping   flat, the top's endpoints           12,417    --             +11.2 (FF)
+stepping   flat, the partitions' endpoints     89,844    --             +444.8 (FF)
+stepping   flat, all endpoints                 102,261   +5,178.0 (SS)  --
 ========== =================================== ========= ============== ============
 
 The endpoints are the scan enables of 22,424 scan flops and the test
 enables of 37 clock gates in a partition, and 12,382 and 35 at the top.
-In the released partitions the port met one scan flop directly,
-``u_control.tag_seq[15]`` (base) and ``u_config.cfg_q[40]`` (stepping),
-each clocked 42 to 51 ps after the register that the budget counts from,
-and its scan enable missed hold by 46.0 and 48.7 ps at SS (run
-``scan-enable-1.0``): the layout flow repairs hold in functional mode, where
-``scan_en`` is held at 0. Release 1.1's ECO on each partition puts a buffer
-at the port in front of that flop and the inverters of the tree that shared
-the port's net, and three buffers in front of the flop's scan enable (the
-stepping's also one each in front of ``u_config.forward_triple[44]`` and
-``[46]``); that pin now holds by +25.4 ps (base) and +31.0 ps (stepping) at FF, and the
-partition's worst is the table's. The top sees the ECO'd partitions through
-their own timing views. Flat, the top's buffer tree delays ``scan_en`` so that every
-partition endpoint holds by at least 306 ps (measured on the release 1.0
-tops). At the stepping's top, ``u_distributor.g_stage[3].word_q[5]``, one
-buffer from the port, missed by 12.9 ps, and the ECO puts two buffers in
-front of it.
+The layout flow repairs hold in functional mode, where ``scan_en`` is held
+at 0, so on these paths hold in shift is repaired only by the ECOs' shift
+step, where it falls short. In each partition
+the port ``scan_en`` meets buffers alone: release 1.1's ECO puts a buffer at
+the port in front of the loads that were not buffers, the inverters of the
+tree and one scan flop, ``u_control.tag_seq[15]`` (base) or
+``u_config.cfg_q[40]`` (stepping), and three buffers in front of that flop's
+scan enable (the stepping's also one each in front of
+``u_config.forward_triple[44]`` and ``[46]``). That flop, clocked 42 to 51
+ps after the register that the budget counts from, holds by +25.4 ps (base)
+and +31.0 ps (stepping) at FF (``scan-enable-engine-eco-1``). At the
+stepping's top, ``u_distributor.g_stage[3].word_q[5]``, one buffer from the
+port, has two buffers in front of it from the top's ECO and is the worst
+endpoint of the table's stepping top rows. The release 1.0 partitions
+missed hold at these flops (see Standing misses).
 ``test_mode`` meets its budget at both tops, at all 940 endpoints (worst
 setup +6,075.8 ps at SS and hold +95.9 ps at FF, in the base).
 
@@ -332,8 +343,10 @@ resets and the scan ports in functional mode).
 Release 1.1
 -----------
 
-Release 1.1 changes the top level only, as a functional ECO on each
-revision's release 1.0 layout (the specification's section on release 1.1).
+Release 1.1 changes the top level's logic, as a functional ECO on each
+revision's release 1.0 layout, and buffers the partition's scan enable, as
+an ECO on the partition's release 1.0 layout (the specification's section
+on release 1.1).
 Software sees four changes. The five counters hold at 0xFFFF_FFFF instead
 of wrapping. The ID register reads revision 2 (0x5DD0_0802 at
 NUM_TEST_PATTERNS = 8), so a driver tells the releases apart by the ID's
@@ -353,7 +366,7 @@ R0+2, for example by reading it again.
 
 The figures below are the flow's counts of runs ``eco-base-14`` and
 ``eco-step-14``, timed with the ECO'd partitions, which sign-off's frozen
-check confirms (``signoff-top-eco-6``, ``signoff-top-stepping-eco-5``). Of the new cones' 633 gates, those that the repairs did
+check confirms (``signoff-top-eco-7``, ``signoff-top-stepping-eco-5``). Of the new cones' 633 gates, those that the repairs did
 not rebuild are the gates added.
 
 =============================== ========================== ==========================
@@ -396,11 +409,9 @@ from its ``make signoff`` run (``signoff-engine-5``, ``signoff-top-9``,
 build of release 1.1 keeps them. The partitions' scan-enable hold in shift
 (see Port budgets), which failed the released engines at sign-off, is
 mended by the partitions' ECO: both ECO'd engines are SIGNOFF PASS
-(``signoff-engine-eco-1``, ``signoff-engine-stepping-eco-1``), and the
-stepping's ECO'd top is SIGNOFF OPEN with only the ir row open
-(``signoff-top-stepping-eco-5``). The base's ECO'd top was judged in two
-partial runs, every check but drc and then drc alone, with only the ir row
-open (``signoff-top-eco-6``, ``signoff-top-eco-6-drc``).
+(``signoff-engine-eco-2``, ``signoff-engine-stepping-eco-2``, with the
+ECO's goals), and both ECO'd tops are SIGNOFF OPEN, 29 passed, with only
+the ir row open (``signoff-top-eco-7``, ``signoff-top-stepping-eco-5``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

@@ -959,8 +959,8 @@ budget. In the stepping one scan-enable pin,
 step finds the scan-enable pins with less than 5 ps of hold slack in shift
 and puts a ``BUFx2`` in front of each, one round at a time, with every
 placed cell held. The stepping took two rounds (-13.2 to +2.1 ps, then
-+12.6 ps at FF in the shift timing of the final layout, run
-``scan-enable-eco-3``), and the base needed none. A
++13.1 ps at FF in the shift timing of the final layout with the
+ECO'd partitions' views, run ``scan-enable-eco-4``), and the base needed none. A
 general hold repair in that step put 167 buffers in for the one pin.
 
 The partition's scan enable
@@ -989,8 +989,9 @@ front of ``u_config.forward_triple[44]`` and ``[46]``, which then held by
 and +96.3 ps at SS and +25.4 and +31.0 ps at FF (base and stepping, run
 ``scan-enable-engine-eco-1``). Each ECO'd engine is signed off with a
 ``[frozen]`` table against its released layout that keeps the ports, pins,
-pin order, outline, placement and clock tree
-(``signoff/sdd_engine_eco.toml``, ``signoff/sdd_engine_stepping_eco.toml``).
+pin order, outline, placement and clock tree, and with goals on the cells
+that the ECO adds and the nets that it routes again (see ECO targets below;
+``signoff/sdd_engine_eco.toml``, ``signoff/sdd_engine_stepping_eco.toml``).
 
 The ECO'd engine's LEF equals the released one, but its timing views differ
 slightly in every table, and the top's synthesis reads them, so the
@@ -1001,18 +1002,33 @@ ECO'd engine's views and GDS (``runs/release_1_1_scan_enable.rst``).
 ECO targets
 ~~~~~~~~~~~
 
-The ECO's own targets stand as goals in its sign-off configurations
-(``signoff/sdd_top_eco.toml``, ``signoff/sdd_top_stepping_eco.toml``).
-Each has a ``[frozen]`` table against that revision's release 1.0 routed top
-that keeps the ports, pins, pin order, outline, placement and clock tree.
-The removed gates are listed under ``except``, written by
+The ECOs' own targets stand as goals in their sign-off configurations: the
+tops' functional ECO in ``signoff/sdd_top_eco.toml`` and
+``signoff/sdd_top_stepping_eco.toml``, the partitions' buffer ECO in
+``signoff/sdd_engine_eco.toml`` and ``signoff/sdd_engine_stepping_eco.toml``.
+Each configuration has a ``[frozen]`` table against that revision's release
+1.0 routed level that keeps the ports, pins, pin order, outline, placement
+and clock tree, and the goals are bounds on its figures:
+
+================= ========= ============= ============== ==================
+goal (at most)    top, base top, stepping partition,     partition,
+                                          base           stepping
+================= ========= ============= ============== ==================
+``cells_moved``   0         0             0              0
+``cells_resized`` 0         0             0              0
+``cells_removed`` 800       800           0              0
+``cells_added``   1,800     2,350         24             6
+``nets_rerouted`` 4,500     6,100         45             9
+================= ========= ============= ============== ==================
+
+The tops' removed gates are listed under ``except``, written by
 ``make eco-config``. Fill cells come out where new gates go and are put back
-around them, and the table does not count them: with fill changed at about
+around them, and the ``[frozen]`` table does not count them: with fill changed at about
 2,000 places and no fill named under ``except``, sign-off's frozen check
 passed all seven items in both revisions (runs ``frozen-base-4`` and
 ``frozen-step-4``).
 
-The goals follow from the plan, per revision. No released cell moves or
+The tops' goals follow from the plan, per revision. No released cell moves or
 changes size, since all of them are locked and untouchable
 (``cells_moved`` and ``cells_resized`` at most 0). The gates removed are
 exactly the ones that the except list names, the released cones' gates that
@@ -1039,5 +1055,33 @@ ECO'd partitions' views (runs ``eco-base-14`` and ``eco-step-14``; see The
 partition's scan enable), the base's repairs put in 27 cells more: 1,181
 cells added (621 copied gates) and 2,408 nets routed again, while the
 stepping's are unchanged. Both still meet all eight goals
-(``signoff-top-eco-6`` with ``signoff-top-eco-6-drc``, two partial runs,
-and ``signoff-top-stepping-eco-5``).
+(``signoff-top-eco-7`` and ``signoff-top-stepping-eco-5``).
+
+The partitions' goals follow from their ECO's plan (see The partition's
+scan enable), per revision, with the released layout's hold in shift as the
+repair times it (sign-off's kind of extraction and the shift constraints).
+The ECO locks every placed cell and takes none out (``cells_moved``,
+``cells_resized`` and ``cells_removed`` at most 0). It adds:
+
+- one port buffer;
+- in front of the pin that missed, one buffer for each 15 ps step of its
+  miss below the 10 ps margin, the port buffer counting as one:
+  ceil((10 + 46.3) / 15) - 1 = 3 in the base and ceil((10 + 48.1) / 15) - 1
+  = 3 in the stepping (-46.3 and -48.1 ps before the ECO);
+- in a later round, one buffer for each scan-enable pin that held by 10 to
+  25 ps, within one step above the margin: the port buffer takes the
+  slowest loads off the port's net, so the rest of the port's tree switches
+  earlier, by less than a step, and such a pin may come under the margin.
+  The released layouts have 20 such pins in the base and 2 in the stepping
+  (run ``shift-hold-near-1``).
+
+``cells_added`` is therefore at most 1 + 3 + 20 = 24 (base) and 1 + 3 + 2 = 6
+(stepping). Each buffer routes again the net that it splits and its own
+output net: the port buffer two, the three in front of the pin that missed
+one each (the net that they split is the port buffer's), and each later
+buffer at most two, so ``nets_rerouted`` is at most 2 + 3 + 2 x 20 = 45 and
+2 + 3 + 2 x 2 = 9. The ECO adds 4 cells and routes 5 nets again in the base,
+and 6 and 8 in the stepping, where both near pins came under the margin
+(``u_config.forward_triple[44]`` and ``[46]``, +21.1 ps before the ECO and
++6.9 ps after its first round). Both revisions meet all five goals
+(``signoff-engine-eco-2``, ``signoff-engine-stepping-eco-2``).

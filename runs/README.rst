@@ -151,6 +151,13 @@ signoff-engine-stepping-eco-1 28433f1        sign-off     +11.1    0        +8.2
 signoff-top-eco-6             28433f1        sign-off     +13.6    0        +10.2        --       not run    212,179 (77%)   39,437 synth   release_1_1_scan_enable
 signoff-top-eco-6-drc         28433f1        sign-off     --       --       --           --       0          --              --             release_1_1_scan_enable
 signoff-top-stepping-eco-5    28433f1        sign-off     +17.6    0        +9.7         --       0          199,273 (77%)   39,437 synth   release_1_1_scan_enable
+shift-hold-near-1             ea4d40b        shift STA    --       --       -48.1        --       --         --              --             release_1_1_engine_goals
+signoff-engine-stepping-eco-2 23e83a2        sign-off     +11.1    0        +8.2         --       0          29,060 (65.6%)  85,594 synth   release_1_1_engine_goals
+signoff-engine-eco-2          23e83a2        sign-off     +20.7    0        +8.4         --       0          29,360 (61.8%)  85,594 synth   release_1_1_engine_goals
+levels-step-1                 23e83a2        levels       --       --       --           --       --         --              --             release_1_1_engine_goals
+scan-enable-eco-4             ea4d40b        shift STA    --       --       +13.1        --       --         --              --             release_1_1_engine_goals
+scan-enable-flat-1            ea4d40b        shift flat   --       --       +11.2        --       --         --              --             release_1_1_engine_goals
+signoff-top-eco-7             23e83a2        sign-off     +13.6    0        +10.2        --       0          212,179 (77%)   39,437 synth   release_1_1_engine_goals
 ============================= ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -248,3 +255,17 @@ at a time (its hold is the stepping's worst at FF; the base's is +25.4 ps),
 engines, and ``own-`` rows are the project's own checks on both ECO'd levels
 (their slack is flat timing's). ``signoff-top-eco-6`` ran every check but
 drc and ``signoff-top-eco-6-drc`` drc alone (``--only``, SIGNOFF PARTIAL each).
+
+The rows of ``runs/release_1_1_engine_goals.rst`` give the partitions' ECO
+goals of its own and time ``scan_en`` on the delivered layouts, all on the
+working build of ea4d40b, whose layouts are those of 28433f1; rows at
+23e83a2 judged them with the goals that commit adds. ``shift-hold-near-1``
+is a scratch session on the released engines with the shift repair's own
+timing (its hold is the stepping's worst; the base's is -46.2 ps),
+``scan-enable-eco-4`` times the ECO'd tops with the ECO'd partitions'
+views, and ``scan-enable-flat-1`` both levels flat, each with only the
+paths from ``scan_en`` reported (hold is the stepping's worst at the top's
+endpoints; the base's are +41.8 and +42.1 ps). ``levels-step-1`` is the
+stepping's ECO'd top with sign-off's levels check alone (``--only levels``,
+SIGNOFF PARTIAL), and ``signoff-top-eco-7`` the base's ECO'd top, a whole
+run.

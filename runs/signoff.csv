@@ -72,7 +72,7 @@ sdd_top,timed_endpoints,57502
 sdd_top,wire_length_um,1.42959e+06
 sdd_top_eco,bench_codewords_per_kcycle,1312.5
 sdd_top_eco,bench_latency_cycles,88
-sdd_top_eco,cell_area_um2,9373.23
+sdd_top_eco,cell_area_um2,9376.98
 sdd_top_eco,core_area_um2,275478
 sdd_top_eco,die_area_um2,275478
 sdd_top_eco,excepted_endpoints,27128
@@ -80,8 +80,8 @@ sdd_top_eco,exceptions,20
 sdd_top_eco,hold_slack_ns,0.010238
 sdd_top_eco,max_delays_ns,16.74
 sdd_top_eco,period_ns,0.74
-sdd_top_eco,power_mw,939.287
-sdd_top_eco,setup_slack_ns,0.013555
+sdd_top_eco,power_mw,939.285
+sdd_top_eco,setup_slack_ns,0.013554
 sdd_top_eco,synth_cells,39437
 sdd_top_eco,timed_endpoints,69919
 sdd_top_eco,wire_length_um,1.45269e+06

@@ -56,7 +56,7 @@ this commit:
   netlists pass the screen (167 of 167 registers) and are proved equivalent
   to the patched RTL. The ECO's repairs change only the new gates and the
   nets of the paths into them; the ECO adds 1,181 cells and routes 2,408
-  nets again in the base (`signoff-top-eco-6`; 1,154 and 2,377 with the
+  nets again in the base (`signoff-top-eco-7`; 1,154 and 2,377 with the
   released engine's views, `runs/release_1_1_goals.rst`), 984 and 2,182 in
   the stepping (`signoff-top-stepping-eco-5`). The counters' sum is a carry select on
   the step's low bits (`runs/release_1_1_status.rst`).
@@ -68,40 +68,40 @@ this commit:
   step after the reset's last edge, on the RTL without its mend (`make
   eco-reload-demo`). The counter-limit testbench passes on the patched RTL
   and netlists, and the four-state reset check on the patched RTL.
-- `scan_en` in shift: the ECO'd engines meet hold at every scan enable,
-  +25.4 ps (base) and +21.8 ps (stepping) at FF at the worst; the flop that
-  missed in release 1.0 (`u_control.tag_seq[15]`, -46.0 ps at SS, and
-  `u_config.cfg_q[40]`, -48.7 ps) now holds by +70.8 and +96.3 ps at SS
-  (`scan-enable-engine-eco-1`). The ECO added 4 cells to the base's engine
-  and 6 to the stepping's, nothing moved (`runs/release_1_1_scan_enable.rst`).
-  The tops met hold in `scan-enable-eco-3`, before this change (+41.7 ps
-  base, +12.6 ps stepping after two buffers that the top's ECO adds, which
-  its shift step again put in), and flat timing of the ECO'd levels meets
-  everywhere (+8.3 and +8.2 ps hold in shift at FF, `own-base-31`,
-  `own-step-31`).
+- `scan_en` in shift meets hold at every endpoint of both levels as
+  delivered: in the ECO'd engines by +25.4 ps (base) and +21.8 ps
+  (stepping) at FF (`scan-enable-engine-eco-1`); at the ECO'd tops, with
+  the partitions as timing models, by +41.8 and +13.1 ps
+  (`scan-enable-eco-4`); and flat, with both levels' netlists and
+  parasitics, by +42.1 and +11.2 ps at the tops' endpoints and +365.6 and
+  +444.8 ps at the partitions' (`scan-enable-flat-1`). The engines' ECO adds
+  4 cells to the base's engine and 6 to the stepping's and moves none
+  (`runs/release_1_1_scan_enable.rst`).
 - The own scripts pass on both ECO'd layouts: flat timing, scan shift,
   targets, slack, partitions' feed, walls, the counter limits on the routed
   netlists and the patched reset check.
 - Sign-off, on the working build: **both ECO'd engines are SIGNOFF PASS**
-  (`signoff-engine-eco-1` and `signoff-engine-stepping-eco-1`, 29 checks
-  each, frozen against the released layouts included): electrical and
-  slack pass, with hold in shift +21.7 and +24.9 ps at SS and +8.4 and
-  +8.2 ps at FF, setup +20.7 and +11.1 ps. The base's ECO'd top
-  (`signoff-top-eco-6`) was run with every check but drc: **SIGNOFF
-  PARTIAL**, 28 passed, levels passed, ir open on its `tool:` row (5.34% and
-  5.55% at the partitions' single nodes, as before); goals 8 of 8 (1,181
-  cells added against 1,800, 2,408 nets routed again against 4,500), frozen
-  7 of 7, setup +13.6 ps, hold +10.2 ps, mutants 27 of 30 and 18 of 20, lvs
-  passed; three whole runs were killed for memory beside other runs. Its
-  drc ran on its own afterwards (`signoff-top-eco-6-drc`, `--only drc`):
-  passed on 563 windows. So every check passed or is open on its `tool:`
-  row, over two partial runs; no whole run was made. The stepping's ECO'd top
-  (`signoff-top-stepping-eco-5`, a whole run) is **SIGNOFF OPEN**, 29
-  passed: levels and drc (533 windows) passed, and only ir is open on its
-  `tool:` row (5.67% and 5.92%); goals 8 of 8 (984 cells added against
-  2,350, 2,182 nets routed again against 6,100), frozen 7 of 7, setup
-  +17.6 ps, hold +9.7 ps, mutants 27 of 30 and 18 of 20. The own partition-drop check, with each ECO'd
-  engine's own power, reads 0.82% and 0.79% (VSS) on the ECO'd tops.
+  (`signoff-engine-eco-2` and `signoff-engine-stepping-eco-2`, 29 checks
+  each, frozen against the released layouts included). The ECO meets its
+  own goals (the specification's section on release 1.1, ECO targets): 4
+  cells added against at most 24 and 5 nets routed again against 45 in the
+  base, 6 against 6 and 8 against 9 in the stepping, and none moved,
+  resized or removed. Electrical and slack pass, with hold in shift +21.7
+  and +24.9 ps at SS and +8.4 and +8.2 ps at FF, setup +20.7 and +11.1 ps.
+  Both ECO'd tops are **SIGNOFF OPEN**, 29 passed, with only ir open on
+  its `tool:` row; levels (which reads the engines' verdicts), drc, lvs,
+  frozen (7 of 7), slack and mutants (27 of 30 and 18 of 20) passed. The
+  base (`signoff-top-eco-7`, a whole run): ir 5.34% and 5.55% at the
+  partitions' single nodes, drc on 563 windows, goals 8 of 8 (1,181 cells
+  added against 1,800, 2,408 nets routed again against 4,500, 723 removed
+  against 800), setup +13.6 ps, hold +10.2 ps. The stepping
+  (`signoff-top-stepping-eco-5`, a whole run made before the engines'
+  goals; its levels check was run again alone on the new verdicts,
+  `levels-step-1`, and passed): ir 5.67% and 5.92%, drc on 533 windows,
+  goals 8 of 8 (984 cells added against 2,350, 2,182 nets routed again
+  against 6,100), setup +17.6 ps, hold +9.7 ps. The own partition-drop
+  check, with each ECO'd engine's own power, reads 0.82% and 0.79% (VSS)
+  on the ECO'd tops.
 
 **Release 1.0 is commit fe8b707.** One `make signoff` from a clean checkout
 of that commit rebuilt both revisions at both levels from the RTL to GDS,
@@ -153,9 +153,9 @@ ports 26.3 ps (base, TT) and 18.7 to 34.3 ps (stepping) more pessimistically
 than sign-off, against an aim of 5 ps, because the router's timer takes the
 early clock arrival of an output delay's reference register and sign-off's
 the late one (`tools/README.rst`); CI, which builds both levels and the
-base's ECOs from the RTL, took 90 minutes (5,377 s) on the clean checkout of
-9bf739e (every step passed), against an aim of 30; this commit adds the
-engine's ECO and its checks to it, and its time here was not measured. Flat timing's +1.8 ps inside a partition was
+base's ECOs from the RTL, the engine's ECO among them, took 94 minutes
+(5,647 s) on the clean checkout of ea4d40b (every step passed), against an
+aim of 30. Flat timing's +1.8 ps inside a partition was
 the flat session's own pessimism, which is fixed: it now reads +13.2 ps on
 the released base (`runs/flat_timing_partition.rst`).
 
@@ -169,9 +169,9 @@ the frozen RTL.
 | --- | --- | --- | --- | --- | --- |
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
-| Engine sign-off, release 1.1 working build (the scan enable's ECO; shift constraints time `scan_en`) | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, frozen included: 4 cells added, none moved); setup +20.7 ps, hold +8.4 ps, both modes | **SIGNOFF PASS** (29 checks; 6 cells added, none moved); setup +11.1 ps, hold +8.2 ps | `signoff-engine-eco-1`, `signoff-engine-stepping-eco-1` | 28433f1, working build |
-| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF PARTIAL** twice (every check but drc, then drc alone, passed on 563 windows): 28 and 1 passed, levels passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-6`, `signoff-top-eco-6-drc`, `signoff-top-stepping-eco-5` | 28433f1, working build |
-| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF), +70.8 ps (SS) at `u_control.tag_seq[15]` (-46.0 ps at SS before its ECO); top +41.7 ps (FF, before the engine's ECO); flat timing met (+8.3 ps, the mode's worst) | engine +21.8 ps (FF); `u_config.cfg_q[40]` +96.3 ps (SS, -48.7 ps before); top +12.6 ps after the top ECO's two buffers; flat met (+8.2 ps) | `scan-enable-engine-eco-1`, `scan-enable-eco-3`, `scan-enable-1.0`, `own-base-31`, `own-step-31` | 28433f1 (engine, flat), 155aa9a (top), working build |
+| Engine sign-off, release 1.1 working build (the scan enable's ECO; shift constraints time `scan_en`) | SIGNOFF PASS, and the ECO's own goals | **SIGNOFF PASS** (29 checks, frozen and goals included: 4 cells added of at most 24, 5 nets routed again of at most 45, none moved, resized or removed); setup +20.7 ps, hold +8.4 ps, both modes | **SIGNOFF PASS** (29 checks; 6 cells added of at most 6, 8 nets of at most 9, none moved, resized or removed); setup +11.1 ps, hold +8.2 ps | `signoff-engine-eco-2`, `signoff-engine-stepping-eco-2` | 23e83a2, working build |
+| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-7`, `signoff-top-stepping-eco-5`, `levels-step-1` | 23e83a2 (base), 28433f1 (stepping), working build |
+| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF); top +41.8 ps (FF), partitions as models; flat +42.1 ps at the top's endpoints and +365.6 ps at the partitions' (FF); sign-off's hold in shift over every endpoint +10.2 ps (top) and +8.4 ps (engine) | engine +21.8 ps; top +13.1 ps, at `u_distributor.g_stage[3].word_q[5]` behind the top ECO's two buffers; flat +11.2 and +444.8 ps; sign-off +9.7 ps (top) and +8.2 ps (engine) | `scan-enable-engine-eco-1`, `scan-enable-eco-4`, `scan-enable-flat-1`, `signoff-top-eco-7`, `signoff-top-stepping-eco-5`, `signoff-engine-eco-2`, `signoff-engine-stepping-eco-2` | 28433f1 (layouts), working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-5` (bench) | fe8b707 |

@@ -161,7 +161,7 @@ constraints; the flat rows time the paths through them to every partition
 endpoint. Sign-off's slack check times every endpoint in shift, the
 scan-enable paths among them, and its worst hold in shift is a scan chain's
 path: +10.2 ps (base, ``signoff-top-eco-7``) and +9.7 ps (stepping,
-``signoff-top-stepping-eco-5``) at the tops, and +8.4 and +8.2 ps in the
+``signoff-top-stepping-eco-6``) at the tops, and +8.4 and +8.2 ps in the
 partitions (``signoff-engine-eco-2``, ``signoff-engine-stepping-eco-2``), all at
 FF.
 
@@ -366,7 +366,7 @@ R0+2, for example by reading it again.
 
 The figures below are the flow's counts of runs ``eco-base-14`` and
 ``eco-step-14``, timed with the ECO'd partitions, which sign-off's frozen
-check confirms (``signoff-top-eco-7``, ``signoff-top-stepping-eco-5``). Of the new cones' 633 gates, those that the repairs did
+check confirms (``signoff-top-eco-7``, ``signoff-top-stepping-eco-6``). Of the new cones' 633 gates, those that the repairs did
 not rebuild are the gates added.
 
 =============================== ========================== ==========================
@@ -411,7 +411,7 @@ build of release 1.1 keeps them. The partitions' scan-enable hold in shift
 mended by the partitions' ECO: both ECO'd engines are SIGNOFF PASS
 (``signoff-engine-eco-2``, ``signoff-engine-stepping-eco-2``, with the
 ECO's goals), and both ECO'd tops are SIGNOFF OPEN, 29 passed, with only
-the ir row open (``signoff-top-eco-7``, ``signoff-top-stepping-eco-5``).
+the ir row open (``signoff-top-eco-7``, ``signoff-top-stepping-eco-6``).
 
 =========================================== ============== ==================== ====================
 item                                        limit          base                 stepping

@@ -1055,7 +1055,7 @@ ECO'd partitions' views (runs ``eco-base-14`` and ``eco-step-14``; see The
 partition's scan enable), the base's repairs put in 27 cells more: 1,181
 cells added (621 copied gates) and 2,408 nets routed again, while the
 stepping's are unchanged. Both still meet all eight goals
-(``signoff-top-eco-7`` and ``signoff-top-stepping-eco-5``).
+(``signoff-top-eco-7`` and ``signoff-top-stepping-eco-6``).
 
 The partitions' goals follow from their ECO's plan (see The partition's
 scan enable), per revision, with the released layout's hold in shift as the

@@ -158,6 +158,7 @@ levels-step-1                 23e83a2        levels       --       --       --  
 scan-enable-eco-4             ea4d40b        shift STA    --       --       +13.1        --       --         --              --             release_1_1_engine_goals
 scan-enable-flat-1            ea4d40b        shift flat   --       --       +11.2        --       --         --              --             release_1_1_engine_goals
 signoff-top-eco-7             23e83a2        sign-off     +13.6    0        +10.2        --       0          212,179 (77%)   39,437 synth   release_1_1_engine_goals
+signoff-top-stepping-eco-6    03bd0f9        sign-off     +17.6    0        +9.7         --       0          199,273 (77%)   39,437 synth   release_1_1_engine_goals
 ============================= ============== ============ ======== ======== ============ ======== ========== =============== ============== ==========================
 
 The run marked "5c497d3, tree" was made on the working tree of that commit,
@@ -267,5 +268,7 @@ views, and ``scan-enable-flat-1`` both levels flat, each with only the
 paths from ``scan_en`` reported (hold is the stepping's worst at the top's
 endpoints; the base's are +41.8 and +42.1 ps). ``levels-step-1`` is the
 stepping's ECO'd top with sign-off's levels check alone (``--only levels``,
-SIGNOFF PARTIAL), and ``signoff-top-eco-7`` the base's ECO'd top, a whole
-run.
+SIGNOFF PARTIAL), and ``signoff-top-eco-7`` and
+``signoff-top-stepping-eco-6`` are whole runs of the ECO'd tops; the
+latter was made on the working build of 03bd0f9, whose files are the
+same.

@@ -88,8 +88,7 @@ Every figure but the goals equals that of ``signoff-engine-eco-1`` and
 The ECO'd tops' levels check reads these verdicts. ``levels-step-1``
 (``signoff run signoff/sdd_top_stepping_eco.toml --only levels``, its own
 ``--out``): levels 1 of 1 passed, SIGNOFF PARTIAL, since the other checks
-were left out; the stepping's whole run ``signoff-top-stepping-eco-5`` is
-otherwise on the same files and was not made again.
+were left out. The stepping's whole run followed (below).
 
 ``signoff-top-eco-7`` (``signoff run signoff/sdd_top_eco.toml -j 10
 --record``, alone, after both engines' runs): **SIGNOFF OPEN**, 29 passed,
@@ -104,6 +103,18 @@ SS, TT and FF, mutants 27 of 30 and 18 of 20 (excerpt
 machine's used memory peaked at 37.3 GB. This is the base's ECO'd top's
 first whole run with the ECO'd engines; before it, its checks were judged
 over two partial runs (``signoff-top-eco-6``, ``signoff-top-eco-6-drc``).
+
+``signoff-top-stepping-eco-6`` (``-j 10 --record``, alone, after the base's
+top run, on the working build of 03bd0f9, whose files are the same):
+**SIGNOFF OPEN**, 29 passed, ir alone open on its ``tool:`` row (5.67% VDD
+and 5.92% VSS). Levels passed on the new engine verdict, drc on 533
+windows, lvs, goals 8 of 8 (984 cells added of at most 2,350, 2,182 nets
+routed again of at most 6,100, 669 removed of at most 800, none moved or
+resized), frozen 7 of 7, setup +17.6 ps, hold +9.7 ps, hold in shift
++27.1, +17.2 and +9.7 ps at SS, TT and FF, mutants 27 of 30 and 18 of 20
+(excerpt ``runs/excerpts/signoff-top-stepping-eco-6.txt``). It took 77
+minutes; used memory peaked at 35.8 GB. The 15 figures that it records in
+``runs/signoff.csv`` equal those of ``signoff-top-stepping-eco-5``.
 
 ``scan_en`` on the delivered layouts
 ------------------------------------
@@ -153,5 +164,5 @@ Misses and weaknesses
   SS and FF (the pin that missed reads 0.1 ps apart in the base).
 - ``scan-enable-eco-4`` and ``scan-enable-flat-1`` are scratch sessions,
   not committed checks. The flat one ran at SS and FF, not TT.
-- The stepping's ECO'd top was not signed off whole again; only its levels
-  check was run against the new engine verdict (``levels-step-1``).
+- Neither ECO'd top was laid out or timed again by the flow here; their
+  sign-off runs judge the layouts of 28433f1.

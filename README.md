@@ -58,7 +58,7 @@ this commit:
   nets of the paths into them; the ECO adds 1,181 cells and routes 2,408
   nets again in the base (`signoff-top-eco-7`; 1,154 and 2,377 with the
   released engine's views, `runs/release_1_1_goals.rst`), 984 and 2,182 in
-  the stepping (`signoff-top-stepping-eco-5`). The counters' sum is a carry select on
+  the stepping (`signoff-top-stepping-eco-6`). The counters' sum is a carry select on
   the step's low bits (`runs/release_1_1_status.rst`).
 - The main testbench's STATUS read held through a minimum register reset
   and captured at R0+2 passes on the patched RTL (`+test=reg_reset`, twelve
@@ -95,11 +95,10 @@ this commit:
   partitions' single nodes, drc on 563 windows, goals 8 of 8 (1,181 cells
   added against 1,800, 2,408 nets routed again against 4,500, 723 removed
   against 800), setup +13.6 ps, hold +10.2 ps. The stepping
-  (`signoff-top-stepping-eco-5`, a whole run made before the engines'
-  goals; its levels check was run again alone on the new verdicts,
-  `levels-step-1`, and passed): ir 5.67% and 5.92%, drc on 533 windows,
-  goals 8 of 8 (984 cells added against 2,350, 2,182 nets routed again
-  against 6,100), setup +17.6 ps, hold +9.7 ps. The own partition-drop
+  (`signoff-top-stepping-eco-6`, a whole run): ir 5.67% and 5.92%, drc on
+  533 windows, goals 8 of 8 (984 cells added against 2,350, 2,182 nets
+  routed again against 6,100, 669 removed against 800), setup +17.6 ps,
+  hold +9.7 ps. The own partition-drop
   check, with each ECO'd engine's own power, reads 0.82% and 0.79% (VSS)
   on the ECO'd tops.
 
@@ -170,8 +169,8 @@ the frozen RTL.
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) | `signoff-engine-5`, `signoff-engine-stepping-3` | fe8b707 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 passed, ir open (`tool:` row) | **SIGNOFF OPEN**: 29 passed, ir open (`tool:` row) | `signoff-top-9`, `signoff-top-stepping-2` | fe8b707 |
 | Engine sign-off, release 1.1 working build (the scan enable's ECO; shift constraints time `scan_en`) | SIGNOFF PASS, and the ECO's own goals | **SIGNOFF PASS** (29 checks, frozen and goals included: 4 cells added of at most 24, 5 nets routed again of at most 45, none moved, resized or removed); setup +20.7 ps, hold +8.4 ps, both modes | **SIGNOFF PASS** (29 checks; 6 cells added of at most 6, 8 nets of at most 9, none moved, resized or removed); setup +11.1 ps, hold +8.2 ps | `signoff-engine-eco-2`, `signoff-engine-stepping-eco-2` | 23e83a2, working build |
-| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-7`, `signoff-top-stepping-eco-5`, `levels-step-1` | 23e83a2 (base), 28433f1 (stepping), working build |
-| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF); top +41.8 ps (FF), partitions as models; flat +42.1 ps at the top's endpoints and +365.6 ps at the partitions' (FF); sign-off's hold in shift over every endpoint +10.2 ps (top) and +8.4 ps (engine) | engine +21.8 ps; top +13.1 ps, at `u_distributor.g_stage[3].word_q[5]` behind the top ECO's two buffers; flat +11.2 and +444.8 ps; sign-off +9.7 ps (top) and +8.2 ps (engine) | `scan-enable-engine-eco-1`, `scan-enable-eco-4`, `scan-enable-flat-1`, `signoff-top-eco-7`, `signoff-top-stepping-eco-5`, `signoff-engine-eco-2`, `signoff-engine-stepping-eco-2` | 28433f1 (layouts), working build |
+| ECO'd top sign-off, release 1.1 working build (with the ECO'd engines) | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (1,181 cells added, 2,408 nets routed again); setup +13.6 ps, hold +10.2 ps | **SIGNOFF OPEN**: 29 passed, levels and drc passed, ir open (`tool:` row); goals 8 of 8 (984 cells added, 2,182 nets routed again); setup +17.6 ps, hold +9.7 ps | `signoff-top-eco-7`, `signoff-top-stepping-eco-6` | 23e83a2 (base), 03bd0f9 (stepping), working build |
+| `scan_en` in shift, hold, release 1.1 working build | no negative slack within the shift budget (0 to 2 ns) | engine +25.4 ps (FF); top +41.8 ps (FF), partitions as models; flat +42.1 ps at the top's endpoints and +365.6 ps at the partitions' (FF); sign-off's hold in shift over every endpoint +10.2 ps (top) and +8.4 ps (engine) | engine +21.8 ps; top +13.1 ps, at `u_distributor.g_stage[3].word_q[5]` behind the top ECO's two buffers; flat +11.2 and +444.8 ps; sign-off +9.7 ps (top) and +8.2 ps (engine) | `scan-enable-engine-eco-1`, `scan-enable-eco-4`, `scan-enable-flat-1`, `signoff-top-eco-7`, `signoff-top-stepping-eco-6`, `signoff-engine-eco-2`, `signoff-engine-stepping-eco-2` | 28433f1 (layouts), working build |
 | Throughput | at least 1312 codewords per 1000 cycles | 1312.5 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | Latency at the admissible pattern | at most 100 cycles | 88 | same netlist | `signoff-top-9` (bench) | fe8b707 |
 | One pass, extrinsic read to extrinsic write | at most 26 cycles | 25 (D = 25: `a_d_second` in `rtl/engine/sdd_engine.sv` asserts that each extrinsic write of a second or third pass comes 25 edges after that pass's extrinsic read, in every bench run) | same netlist | `signoff-engine-5` (bench) | fe8b707 |
